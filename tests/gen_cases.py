@@ -1,0 +1,464 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import hse_decode
+import hse_model as model
+
+CASES = os.path.join(HERE, "cases")
+NOTE = "// written by tests/gen_cases.py; regenerate with: python3 tests/gen_cases.py"
+
+INTER = 0
+INTER_SEG = model.SEG_ENABLE
+INTRA_SEG = model.SEG_ENABLE | model.FRAME_INTRA
+
+SPLIT_MORE = ([1, 1, 1, 2], [1, 1, 1, 4] + [1] * 6, [1, 1, 1, 6] + [1] * 6, [1, 1, 1, 8] + [1] * 6)
+DENSE = ([3, 2, 2, 3], [0, 0, 0, 1] + [0] * 6, [0, 0, 0, 1] + [0] * 6, [0, 0, 0, 1] + [0] * 6)
+
+
+def set_address(index):
+    return index * model.SET_BYTES
+
+
+class Tile:
+
+    def __init__(self, tag, load, save, width, blocks, cfg):
+        self.tag = tag
+        self.load = load
+        self.save = save
+        self.width = width
+        self.blocks = blocks
+        self.symbols = [model.block_symbols(f, cfg) for f in blocks]
+        self.records = [model.pack_block(f) for f in blocks]
+
+    def start(self):
+        return (self.tag, model.pack_tile_start(self.load, self.save, self.width))
+
+    def end(self):
+        return (self.tag, model.pack_tile_end())
+
+
+def tile_blocks(rng, cfg, superblocks, weights=model.PARTITION_ANY, profile=None):
+    blocks = []
+    for _ in range(superblocks):
+        for shape in model.superblock_shapes(rng, weights):
+            blocks.append(model.random_block(rng, shape, cfg, profile))
+    return blocks
+
+
+def proportional(tiles, stream, joined=None):
+    """Interleave block records in proportion to their symbols; a tile end follows its last block.
+
+    joined(tile) may return a tile to start right after that tile's end.
+    """
+    sent = {id(tile): 0 for tile in tiles}
+    position = {id(tile): 0 for tile in tiles}
+    pool = list(tiles)
+    while pool:
+        tile = min(pool, key=lambda t: (sent[id(t)], pool.index(t)))
+        index = position[id(tile)]
+        if index < len(tile.records):
+            stream.append((tile.tag, tile.records[index]))
+            sent[id(tile)] += tile.symbols[index]
+            position[id(tile)] = index + 1
+        if position[id(tile)] == len(tile.records):
+            stream.append(tile.end())
+            pool.remove(tile)
+            follower = joined(tile) if joined else None
+            if follower is not None:
+                stream.append(follower.start())
+                sent[id(follower)] = min([sent[id(t)] for t in pool] or [0])
+                position[id(follower)] = 0
+                pool.append(follower)
+
+
+def write_hex(path, lines):
+    with open(path, "w") as handle:
+        handle.write(NOTE + "\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def memory_lines(memory, addresses):
+    lines = []
+    previous = None
+    for address in sorted(addresses):
+        if previous is None or address != previous + 1:
+            lines.append("@%04x" % address)
+        lines.append("%032x" % memory[address])
+        previous = address
+    return lines
+
+
+def write_case(name, cfg, stream, memory, summary):
+    run = model.run_block(stream, cfg, memory)
+
+    # every tile decodes back to its rows
+    for tile in run.tiles:
+        shapes = [r for r in tile["records"] if r & 3 == model.KIND_BLOCK]
+        blocks, rows, symbols = hse_decode.decode_tile(tile["bytes"], tile["start_rows"], cfg,
+                                                       tile["width_sb"], shapes)
+        if rows != tile["rows"] or symbols != tile["symbols"]:
+            raise AssertionError("%s: tile %d does not decode" % (name, tile["tag"]))
+
+    saved = set()
+    for tag, address, rows in run.saves:
+        base = address >> 4
+        saved.update(range(base, base + model.SET_BEATS))
+    if max(list(memory) + list(saved)) >= 0x10000:
+        raise ValueError("%s: memory beyond 1 MB" % name)
+    total_bytes = sum(len(data) for tag, data in run.packets)
+
+    folder = os.path.join(CASES, name)
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "config.hex"), ["%02x" % cfg])
+    write_hex(os.path.join(folder, "records.hex"), ["%02x%064x" % item for item in stream])
+    write_hex(os.path.join(folder, "memory.hex"), memory_lines(memory, memory))
+    write_hex(os.path.join(folder, "packets.hex"),
+              ["%02x%06x" % (tag, len(data)) for tag, data in run.packets])
+    write_hex(os.path.join(folder, "bytes.hex"),
+              ["%02x" % byte for tag, data in run.packets for byte in data])
+    write_hex(os.path.join(folder, "saves.hex"), memory_lines(run.memory, saved))
+    counts = (len(stream), len(run.packets), total_bytes, len(saved), run.symbols)
+    write_hex(os.path.join(folder, "counts.hex"), ["%08x" % value for value in counts])
+    summary.append((name, len(stream), run.symbols, total_bytes, len(run.packets), run))
+    return run
+
+
+def fill_sets(rng, memory, indexes, shiftable=False):
+    for index in indexes:
+        model.store_rows(memory, set_address(index), model.random_rows(rng, shiftable=shiftable))
+
+
+# cases
+
+def dense_block(rng, shape, cfg):
+    if shape["w_log2"] >= 1 and shape["h_log2"] >= 1 and rng.random() < 0.9:
+        profile = {"inter": 0.0, "dc_mode": 1.0, "palette": 1.0, "pal_size": [0, 0, 0, 0, 1, 2, 8]}
+    else:
+        profile = {"inter": 0.92, "newmv": 0.97, "mv_zero": 0.03,
+                   "mv_class": [0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2]}
+    return model.random_block(rng, shape, cfg, profile)
+
+
+def case_workload(summary):
+    rng = random.Random(101)
+    cfg = INTER_SEG
+    memory = {}
+    fill_sets(rng, memory, range(4))
+    tiles = []
+    for tag in range(4):
+        blocks = []
+        for _ in range(6):
+            for shape in model.superblock_shapes(rng, DENSE):
+                blocks.append(dense_block(rng, shape, cfg))
+        tiles.append(Tile(tag, set_address(tag), set_address(4 + tag), 2, blocks, cfg))
+    stream = [tile.start() for tile in tiles]
+    proportional(tiles, stream)
+    run = write_case("workload", cfg, stream, memory, summary)
+    pixels = sum(16 << (f["w_log2"] + f["h_log2"]) for tile in tiles for f in tile.blocks)
+    return run.symbols / pixels
+
+
+def case_latency(summary):
+    rng = random.Random(102)
+    cfg = INTER
+    memory = {}
+    fill_sets(rng, memory, [0])
+    block = model.new_block(sb_new=1, w_log2=4, h_log2=4, part_mask=8, skip=1, y_mode=0, uv_mode=3,
+                            tx_depth=1)
+    tile = Tile(0, set_address(0), set_address(1), 1, [block], cfg)
+    stream = [tile.start(), (0, tile.records[0]), tile.end()]
+    write_case("latency", cfg, stream, memory, summary)
+
+
+def case_random(summary):
+    rng = random.Random(103)
+    cfg = INTER_SEG
+    widths = [1, 2, 2, 1, 2, 1, 2, 1]
+    lengths = [3, 1, 5, 2, 4, 0, 6, 2]
+    tags = rng.sample(range(64), 8)
+    plans = []
+    for width, superblocks in zip(widths, lengths):
+        weights = rng.choice((model.PARTITION_ANY, SPLIT_MORE))
+        profile = {"inter": rng.choice((0.3, 0.7)), "newmv": 0.5, "palette": 0.6, "junk": 0.3,
+                   "mv_class": [1] * 11}
+        plans.append((width, tile_blocks(rng, cfg, superblocks, weights, profile)))
+
+    # event order: at most four open, random interleave, unequal lengths
+    events = []
+    open_tiles = []
+    waiting = list(range(len(plans)))
+    position = {}
+    while waiting or open_tiles:
+        if waiting and len(open_tiles) < 4 and (not open_tiles or rng.random() < 0.25):
+            index = waiting.pop(0)
+            open_tiles.append(index)
+            position[index] = 0
+            events.append(("start", index))
+            continue
+        index = rng.choice(open_tiles)
+        if position[index] < len(plans[index][1]):
+            events.append(("block", index, position[index]))
+            position[index] += 1
+        elif rng.random() < 0.5:
+            events.append(("end", index))
+            open_tiles.remove(index)
+
+    # sets: load a fresh set, a set saved by a tile already ended, or one 256 bytes into it
+    saved_sets = []
+    fresh = iter(range(64))
+    addresses = {}
+    for event in events:
+        if event[0] == "start":
+            choice = rng.random()
+            if saved_sets and choice < 0.4:
+                load = rng.choice(saved_sets)
+            elif saved_sets and choice < 0.55:
+                load = rng.choice(saved_sets) + 0x100
+            else:
+                load = set_address(next(fresh))
+            addresses[event[1]] = (load, set_address(next(fresh)))
+        elif event[0] == "end":
+            saved_sets.append(addresses[event[1]][1])
+
+    # every set starts defined, so a load that overtakes a save reads other rows; the sets
+    # stay legal at a 256-byte offset
+    memory = {}
+    fill_sets(rng, memory, range(next(fresh) + 1), shiftable=True)
+
+    tiles = {}
+    for index, (width, blocks) in enumerate(plans):
+        load, save = addresses[index]
+        tiles[index] = Tile(tags[index], load, save, width, blocks, cfg)
+    closed_tag = next(tag for tag in range(64) if tag not in tags)
+    stream = []
+    for number, event in enumerate(events):
+        tile = tiles[event[1]]
+        if event[0] == "start":
+            stream.append(tile.start())
+        elif event[0] == "block":
+            stream.append((tile.tag, tile.records[event[2]]))
+        else:
+            stream.append(tile.end())
+        if number == 5:
+            stream.append((closed_tag, tile.records[0] if tile.records else 0))
+            stream.append((tile.tag, 3))
+        if number == 40:
+            stream.append((closed_tag, model.pack_tile_end()))
+    write_case("random", cfg, stream, memory, summary)
+
+
+def steered_tile(rng, cfg, tag, load, save, width, rows, runs, last, gap=(4, 40)):
+    coder = model.SteeredCoder(rows, rng, runs, gap)
+    encoder = model.TileEncoder(width, rows, cfg, coder=coder)
+    weights = ([1] * 4, [1] * 9 + [0], [1, 1, 1, 6] + [1] * 6, [1, 1, 1, 6] + [1] * 6)
+    while coder.plan or coder.straddling():
+        for shape in model.superblock_shapes(rng, weights):
+            encoder.block(shape)
+
+    # hold a last run open and end where the flush carries into it, or not
+    coder.plan.append((None, True))
+    pending = []
+    while not (coder.run_length() >= 20 and coder.flush_carries() == (last == "carry")):
+        if not pending:
+            pending = model.superblock_shapes(rng, weights)
+        encoder.block(pending.pop(0))
+    encoder.finish()
+    runs = model.carry_runs(coder.encoder.values)
+    return Tile(tag, load, save, width, encoder.blocks, cfg), runs
+
+
+def case_carry(summary):
+    rng = random.Random(104)
+    cfg = INTER_SEG
+    memory = {}
+    plans = [
+        (2, [(16, True), (20, False), (40, True), (100, True), (300, True), (24, False)], "carry",
+         (4, 40)),
+        (1, [(17, True), (64, True), (130, False), (33, True)], "none", (4, 40)),
+        (2, [(16, True), (16, True), (24, False), (50, True)], "carry", (0, 0)),
+    ]
+    tiles = []
+    longest = [0, 0]
+    for tag, (width, runs, last, gap) in enumerate(plans):
+        rows = model.random_rows(rng)
+        model.store_rows(memory, set_address(tag), rows)
+        tile, found = steered_tile(rng, cfg, tag, set_address(tag), set_address(3 + tag), width,
+                                   rows, runs, last, gap)
+        tiles.append(tile)
+        for first, length, carried in found:
+            longest[carried] = max(longest[carried], length)
+    stream = [tile.start() for tile in tiles]
+    proportional(tiles, stream)
+    write_case("carry", cfg, stream, memory, summary)
+    return longest
+
+
+def case_tiles5(summary):
+    rng = random.Random(105)
+    cfg = INTER
+    memory = {}
+    fill_sets(rng, memory, range(5))
+    tiles = [Tile(tag, set_address(tag), set_address(5 + tag), 1 + tag % 2,
+                  tile_blocks(rng, cfg, 2 + tag % 3, SPLIT_MORE), cfg) for tag in range(5)]
+    stream = [tile.start() for tile in tiles[:4]]
+    done = len(tiles[0].records) // 3
+    for index in range(done):
+        for tile in tiles[:4]:
+            if index < len(tile.records):
+                stream.append((tile.tag, tile.records[index]))
+    stream.extend((0, record) for record in tiles[0].records[done:])
+    stream.append(tiles[0].end())
+    stream.append(tiles[4].start())
+    rest = []
+    for tile in tiles[1:4]:
+        rest.append(Tile(tile.tag, tile.load, tile.save, tile.width, tile.blocks[done:], cfg))
+    proportional(rest + [tiles[4]], stream)
+    write_case("tiles5", cfg, stream, memory, summary)
+
+
+def case_frames(summary):
+    rng = random.Random(106)
+    cfg = INTER_SEG
+    memory = {}
+    fill_sets(rng, memory, range(8))
+    first = [Tile(tag, set_address(tag), set_address(4 + tag), 2 - tag % 2,
+                  tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg) for tag in range(4)]
+    second = [Tile(tag, set_address(4 + tag), set_address(tag), 2 - tag % 2,
+                   tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg) for tag in range(4)]
+    stream = [tile.start() for tile in first]
+    proportional(first, stream, joined=lambda tile: second[tile.tag] if tile in first else None)
+
+    # four tiles load one set; the short tile 0 saves into it while the others still load it
+    shared = set_address(2)
+    short = model.new_block(sb_new=1, w_log2=4, h_log2=4, part_mask=8, skip=1, is_inter=1, ref=3)
+    third = [Tile(0, shared, shared, 1, [short], cfg)]
+    third += [Tile(tag, shared, set_address(7 + tag), 2, tile_blocks(rng, cfg, 1, SPLIT_MORE), cfg)
+              for tag in range(1, 4)]
+    stream.extend(tile.start() for tile in third)
+    stream.extend((0, record) for record in third[0].records)
+    stream.append(third[0].end())
+    proportional(third[1:], stream)
+    write_case("frames", cfg, stream, memory, summary)
+
+
+def case_unequal(summary):
+    rng = random.Random(107)
+    cfg = INTER
+    memory = {}
+    fill_sets(rng, memory, range(4))
+    count = 100
+    tiles = []
+    for tag in range(4):
+        want = 20 if tag == 0 else 4
+        blocks = []
+        for index in range(count):
+            shape = model.new_block(sb_new=int(index % 16 == 0), row4=(index % 16) // 4 * 4,
+                                    col4=index % 4 * 4, w_log2=2, h_log2=2)
+            while True:
+                if want == 4:
+                    profile = {"inter": 1.0, "newmv": 0.0}
+                else:
+                    shape["part_mask"] = rng.randrange(16)
+                    shape["part"] = [rng.randrange(4)] + [rng.randrange(10) for _ in range(3)]
+                    profile = {"inter": 1.0, "newmv": 1.0, "mv_zero": 0.2, "mv_class": [1] * 11}
+                f = model.random_block(rng, shape, cfg, profile)
+                if model.block_symbols(f, cfg) == want:
+                    break
+            blocks.append(f)
+        tiles.append(Tile(tag, set_address(tag), set_address(4 + tag), 2, blocks, cfg))
+    stream = [tile.start() for tile in tiles]
+    for index in range(count):
+        stream.extend((tile.tag, tile.records[index]) for tile in tiles)
+    stream.extend(tile.end() for tile in tiles)
+    write_case("unequal", cfg, stream, memory, summary)
+
+
+def case_skip(summary):
+    rng = random.Random(108)
+    cfg = INTER
+    memory = {}
+    fill_sets(rng, memory, [0])
+    blocks = []
+    for index in range(32 * 3):
+        part_mask = 8 if rng.random() < 0.3 else 0
+        blocks.append(model.new_block(sb_new=1, w_log2=4, h_log2=4, part_mask=part_mask, skip=1,
+                                      is_inter=1, ref=rng.choice((0, 0, 3, 6)),
+                                      inter_mode=rng.randrange(3)))
+    tile = Tile(0, set_address(0), set_address(1), 32, blocks, cfg)
+    stream = [tile.start()] + [(0, record) for record in tile.records] + [tile.end()]
+    write_case("skip", cfg, stream, memory, summary)
+
+
+def case_tagreuse(summary):
+    rng = random.Random(109)
+    cfg = INTER_SEG
+    memory = {}
+    fill_sets(rng, memory, range(9))
+    sizes = {0: 2, 1: 1, 2: 4, 3: 4}
+    tiles = []
+    for tag in range(4):
+        blocks = tile_blocks(rng, cfg, sizes[tag], SPLIT_MORE)
+        if tag == 1:
+            blocks = blocks[:3]
+        tiles.append(Tile(tag, set_address(tag), set_address(4 + tag), 2, blocks, cfg))
+    again = Tile(0, set_address(5), set_address(8), 1, tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg)
+    stream = [tile.start() for tile in tiles]
+    proportional(tiles, stream, joined=lambda tile: again if tile is tiles[0] else None)
+    write_case("tagreuse", cfg, stream, memory, summary)
+
+
+def case_segintra(summary):
+    rng = random.Random(110)
+    cfg = INTRA_SEG
+    memory = {}
+    fill_sets(rng, memory, range(2))
+    profile = {"dc_mode": 0.25, "palette": 0.5}
+    palette = {"dc_mode": 1.0, "palette": 1.0}
+    whole = ([1] * 4, [1] * 10, [1] * 10, [1] + [0] * 9)
+    quarters = ([1] * 4, [1] * 10, [1] + [0] * 9, [0, 0, 0, 1] + [0] * 6)
+
+    # 64x64 and 32x32 palette superblocks between random ones, for the palette and
+    # largest transform contexts
+    plans = [
+        (1, [(whole, palette)] + [(SPLIT_MORE, profile)] * 7),
+        (2, [(quarters, palette), (SPLIT_MORE, profile), (SPLIT_MORE, profile), (whole, palette)]
+         + [(SPLIT_MORE, profile)] * 6),
+    ]
+    tiles = []
+    for tag, (width, superblocks) in enumerate(plans):
+        blocks = []
+        for weights, choice in superblocks:
+            blocks += tile_blocks(rng, cfg, 1, weights, choice)
+        tiles.append(Tile(tag, set_address(tag), set_address(2 + tag), width, blocks, cfg))
+    stream = [tile.start() for tile in tiles]
+    proportional(tiles, stream)
+    write_case("segintra", cfg, stream, memory, summary)
+
+
+def main():
+    summary = []
+    density = case_workload(summary)
+    case_latency(summary)
+    case_random(summary)
+    longest = case_carry(summary)
+    case_tiles5(summary)
+    case_frames(summary)
+    case_unequal(summary)
+    case_skip(summary)
+    case_tagreuse(summary)
+    case_segintra(summary)
+    print("%-10s %8s %8s %8s %8s" % ("case", "records", "symbols", "bytes", "tiles"))
+    for name, records, symbols, count, packets, run in summary:
+        print("%-10s %8d %8d %8d %8d" % (name, records, symbols, count, packets))
+    print("workload density: %.3f symbols per pixel" % density)
+    print("carry: longest 0xFF run %d with a carry into it, %d without" % (longest[1], longest[0]))
+
+
+if __name__ == "__main__":
+    main()
