@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone before design work began.
+Each finding is a failing case worked through the plan, and the plan was fixed
+before the RTL was written. A finding is high where the case gives a wrong
+bitstream, a hang or a missed target, and medium where it takes away a margin.
+The last column names the bench run (``+test=...``), the test or the run that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The kit's memory model ORs a write into the old word. A CDF value of 0x4000 adapted to 0x3C00 reads back as 0x7C00, and every bitstream differs from the model's.
+     - high
+     - The project's own memory model, with a plain write, is named as the macro's model at both levels and in every simulation.
+     - ``tests/run_sram.sh`` writes a lower value over a higher one. Every bench run compares the bytes and the saved CDFs.
+   * - R2
+     - A core reset clears the binding that enables an idle engine's clock gate before the engine's own reset stage has seen an edge. The engine resumes its old tile when it is woken.
+     - high
+     - The engine's gate is enabled from the top's first reset stage until one cycle after the engine's own stage releases.
+     - ``+test=reset_core`` with one engine idle and one busy, and the four-state run.
+   * - R3
+     - A core reset in the middle of a save burst leaves the fabric waiting for the rest of the burst. The next save completes the old burst, and stale read data and responses reach the next tile.
+     - high
+     - ``rst_n`` is the ARESETn of the CDF port and the reset of the record and stream interfaces, so each neighbour resets its side with it (Interface, Reset).
+     - ``+test=reset_core``, in mid-burst on every AXI4 channel and mid-packet on the stream, then a whole case.
+   * - R4
+     - With four engines and tiles opened in raster order over eight tile columns, the fifth tile start waits with ``mi_ready`` low. The other records of the first four tiles queue behind it, and no tile ever ends.
+     - high
+     - At most ``ENGINES`` tiles may be open at once, as Interface, Records and tiles requires of mode decision. A tile start that finds no free engine waits and is counted.
+     - ``+test=tiles5``
+   * - R5
+     - A tile of the next frame loads the set that a tile of this frame is still saving. AXI4 gives no order between reads and writes, so the load can read old CDFs.
+     - high
+     - A load waits until every earlier save to an overlapping set has all its write responses.
+     - ``+test=frames``, with write responses delayed by hundreds of cycles.
+   * - R6
+     - Records go round robin over four tiles, with 20 symbols a record in one tile and 4 in the others. The slow engine's full queue holds the port, and the block codes 800 symbols per 1,000 cycles.
+     - high
+     - Each engine queues four records, a depth set by the port's round trip. Interface states that a full queue holds the port, and the interleave under which the rate holds.
+     - ``+test=workload`` measures the rate, and ``+test=unequal`` reports the rate for unequal tiles.
+   * - R7
+     - Each 64x64 superblock needs 8 reads and 8 write-backs of the single-port line buffer, so a superblock of 2 symbols waits 12 cycles.
+     - medium
+     - None in the hardware. The bound is stated, line-buffer stalls are counted apart, and at the worst-case density of 1.1 symbols per pixel these cycles cost nothing.
+     - ``+test=skip`` holds the stall count to the bound.
+   * - R8
+     - 8x8 multipliers on this kit missed an 800 ps period by 160 ps at SS with RVT, and the plan gave both 8x9 multiplies and the add 400 ps.
+     - medium
+     - The multiples of ``fl`` and ``fh`` are formed in the CDF cycle, and the coder's first cycle ends in carry-save form.
+     - ``hse_rc`` timed alone at the first synthesis, then the engine's placed timing.
+   * - R9
+     - The sign-off command adds stated macro power to the memory's own 3.1 mW, so a stated 2 mW counts as 5.1 mW, and the top's drop reads 2.0 to 4.2% against its share.
+     - high
+     - No macro power is stated to sign-off, whose drop is then an upper bound. The project's IR report uses 2 mW and 1 mW. The budget is shared as 0.5% in the engine and 2.5% above it.
+     - The sign-off IR check at both levels, and the project's IR report.
+   * - R10
+     - A 24 um north band gives about 656 usable M4 and M6 tracks. The buses that cross every engine boundary take 519, and a parallel status bus would add 300.
+     - medium
+     - The band is 40 um high, and status is read one 32-bit word at a time over the narrow ``st_`` ports.
+     - The top's global route and its congestion map.
+   * - R11
+     - Slots of 66 x 152 um holding 7,000 um2 each are 70% full and the band 34%, and the top's sign-off reads the slots as macros (87%).
+     - medium
+     - Utilization is defined for the block, flat over both levels, and measured by the project's floorplan check. Each slot is sized so that its synthesized cells fill no more than 60% of the area beside its memories. Binding 62% to each level is not adopted, because the requirement is the block's.
+     - The floorplan check at every placement, and the engine's congestion map.
+   * - R12
+     - The distributor's registers need 1,578 flops and the CDF port manager's 1,311, against 900 and 800 planned, so three top chains would hold about 1,200 flops each.
+     - medium
+     - The top is planned at 13,000 cells and 4,500 flops, with five core chains and one ring chain.
+     - Cell and flop counts at the first synthesis, chain lengths after stitching, and the shift simulation.
+
+Second review
+-------------
+
+A second review of the fixed plan found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The next superblock's above context is prefetched from the line buffer. In a tile one superblock wide the next superblock lies below the current one, whose array has not been written back yet. In a tile two superblocks wide the prefetch can read a word before the write-back of the superblock that has just ended.
+     - high
+     - A tile one superblock wide takes the next above array from the current one. Every superblock writes back before it prefetches.
+     - ``+test=random``, with tiles one and two superblocks wide, and ``+test=workload`` (two wide).
+   * - S2
+     - A tile ends, and a new tile with the same tag starts on another engine while back-pressure still holds the old tile's last beats. The two packets of one TDEST interleave.
+     - high
+     - A tile start waits while an engine still owns its tag, until that tile's TLAST beat has been taken.
+     - ``+test=tagreuse``
+   * - S3
+     - A short tile saves into a set that a tile started earlier is still loading, so the load can read adapted rows.
+     - high
+     - A save waits until every earlier load of an overlapping set has its last read data. The CDF port manager keeps a wait mask for each load and save.
+     - ``+test=frames``
+   * - S4
+     - It was not stated whether the core codes on after a core-only reset with the configuration committed before it.
+     - medium
+     - Settled. A core reset invalidates the core's copy of the configuration, and ``mi_ready`` stays low until a new commit arrives over the ring.
+     - ``+test=reset_core`` and ``+test=ring``

@@ -1,0 +1,634 @@
+Specification
+=============
+
+``kimberley_hse`` range-encodes the AV1 block-header syntax of the 8K60 encoder
+chip. Mode decision delivers one 256-bit record for each coded block, tagged
+with its tile. A distributor binds each tile to one of ``ENGINES`` tile engines.
+Each engine forms the contexts, walks the syntax order, adapts the CDFs and
+range-codes one symbol every two cycles. A merger returns the bytes of each tile
+as one AXI4-Stream packet. The starting CDFs of a tile are loaded, and its
+adapted set is saved, over an AXI4 manager port. A 16-bit register ring on its
+own clock configures the block and reads its status. The block is built on
+ASAP7 for 1.1 GHz at the SS corner.
+
+The records, the syntax and the coder are defined on the Coding page, the ports
+and the rules that hold at them on the Interface page, and the engine's ports
+and pipeline on the Tile engine page.
+
+Throughput and engine count
+---------------------------
+
+The 8K60 worst case is 7680 x 4320 pixels at 60 frames per second with 1.1
+symbols per pixel, which is 2.19 Gsymbols/s. An engine codes one symbol every
+two cycles, so at 1.1 GHz it gives 0.55 Gsymbols/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engines
+     - peak rate
+     - serves
+   * - 2
+     - 1.1 Gsymbols/s
+     - 8K30 (1.09 Gsymbols/s)
+   * - 4
+     - 2.2 Gsymbols/s
+     - 8K60 (2.19 Gsymbols/s)
+
+Four engines have 0.5% in hand. At 1.1 GHz the block must code 1,991 symbols
+per 1,000 cycles, out of a peak of 2,000, and each engine at least 500. Stalls
+during sustained coding may therefore cost at most 9 symbol slots per 1,000
+cycles over the whole block.
+
+The engine count is the top's parameter ``ENGINES``, planned at 4 and accepted
+from 2 to 6. At the first synthesis the synthesized standard cells of every
+level are summed (the engine's times ``ENGINES``, plus the top's own), and
+``ENGINES`` is set to the value that comes nearest 80,000 cells. Because the
+exit criteria name four engines and 24 memories, a different value is reported
+with its counts before the floorplan is frozen. Where the function is complete,
+the planned size is corrected rather than the engine count.
+
+Structure
+---------
+
+The design has two levels. The engine is hardened once and placed ``ENGINES``
+times, and every engine port is registered on both sides of the engine's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``kimberley_hse``
+     - distributor, CDF port manager, merger, configuration ring, reset stages, clock gates, engines
+   * - partition
+     - ``hse_engine``
+     - record queue and sequencer, context builder, CDF store, range coder, output buffer, control and status
+
+Planned sizes, in ASAP7 cells after synthesis with scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells
+     - flops
+   * - record queue and symbol sequencer
+     - ``hse_seq``
+     - 2,500
+     - 700
+   * - context builder
+     - ``hse_ctx``
+     - 5,000
+     - 1,600
+   * - CDF store, adaptation and forwarding
+     - ``hse_cdf``
+     - 5,000
+     - 600
+   * - range coder, carries and byte packing
+     - ``hse_rc``
+     - 2,500
+     - 250
+   * - output buffer, engine control and status
+     - ``hse_obuf``, ``hse_engine``
+     - 1,500
+     - 250
+   * - engine
+     -
+     - 16,500
+     - 3,400
+   * - distributor
+     - ``hse_dist``
+     - 3,500
+     - 1,600
+   * - CDF port manager
+     - ``hse_cdf_axi``
+     - 3,500
+     - 1,300
+   * - merger
+     - ``hse_merge``
+     - 2,500
+     - 700
+   * - configuration ring, registers and crossings
+     - ``hse_ring``
+     - 3,500
+     - 900
+   * - top, own logic
+     -
+     - 13,000
+     - 4,500
+   * - block at four engines
+     -
+     - 79,000
+     - 18,100
+
+The distributor holds the ingress register, the tile table, the distribution
+register and one repeater register group for each engine, placed at that
+engine's pins. The CDF port manager serves loads and saves one at a time each,
+with the wait masks that keep a load behind an earlier overlapping save and a
+save behind an earlier overlapping load (Interface, Ordering). The merger packs
+two 64-bit words of one engine into each 128-bit beat and takes engines round
+robin. Memories, clock gates and synchronizers are instantiated only through
+``hse_sram_256x64``, ``hse_clock_gate`` and ``hse_sync``.
+
+Memories
+--------
+
+Every memory is the kit's ``fakeram_256x64``, with 256 words of 64 bits, a size
+of 16.72 x 42.0 um, its pins along one long side in M4 and an obstruction on M1
+to M4. The block holds 24 of them, six in each engine, and no other shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - unit
+     - per engine
+     - organization
+   * - CDF store
+     - ``hse_cdf``
+     - 4
+     - a 256-bit row across the four banks at one address, bank j holding row bits 64j to 64j+63
+   * - above line buffer
+     - ``hse_ctx``
+     - 1
+     - 8 words for each superblock column, for tiles up to 2,048 pixels wide
+   * - output buffer
+     - ``hse_obuf``
+     - 1
+     - a circular FIFO of 64-bit words of coded bytes
+
+The Memory map page gives the layout of each memory and its instance path. One
+access at one address reads or writes a whole CDF row, so no bank-select
+multiplexer is needed.
+
+The withdrawn 256x256 shape (``fakeram7_256x256``) is never instantiated. The
+flow's macro list is written by a script from the kit's installed memory views
+with that shape removed, and the flow stops on any macro that the list does not
+hold.
+
+The kit's simulation model ORs each write into the old word. Adaptation lowers
+probabilities, so every bitstream would differ from the model's. The project
+has its own model of ``fakeram_256x64`` in ``sim/`` with the same pins: a write
+replaces the word, read data is valid for the one cycle after an enabled cycle,
+and the output is unknown after a cycle without ``ce_in``. It is named as the
+macro's model at both levels and in every simulation. The RTL uses or registers
+read data in the cycle after the read and never later.
+
+The memory has a typical timing view only, so it is timed with a 10% derate at
+every corner. Every figure on this page that rests on the memory's timing or
+power view is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - scan shift
+     - uncertainty, setup
+     - uncertainty, hold
+   * - ``clk``
+     - 1.1 GHz (909 ps)
+     - 100 MHz
+     - 30 ps
+     - 10 ps
+   * - ``ring_clk``
+     - 100 MHz
+     - 100 MHz
+     - 300 ps
+     - 10 ps
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift``. In
+``shift`` the scan enable is 1 and both clocks run at 100 MHz, and capture is
+timed in ``func``. Signals cross between the clocks only in ``hse_ring``, through
+two-flop synchronizers (``hse_sync``) on the request and acknowledge of
+four-phase handshakes whose data is held stable while the request is up. The
+commands (commit, snapshot, clear), the status read requests and the status
+answer cross this way.
+
+Both resets are synchronous and active low. The chip's reset controller
+deasserts ``rst_n`` synchronously to ``clk`` and ``ring_rst_n`` synchronously to
+``ring_clk``. The top registers ``rst_n`` in two stages and sends a registered
+copy to each engine, placed at the engine's pins, and the engine registers it
+once more before its fan-out. Every flop has a synchronous reset or none, so
+every flop has a scan equivalent. What each reset alone does to the block and to
+its neighbours is given in Interface, Reset.
+
+Enable registers are clock-gated by synthesis. In addition each engine's clock
+passes through its own ``hse_clock_gate`` (the kit's ``ICGx1``) at the top, which
+is enabled while the engine is bound or busy, while a record, load beat, credit
+or status access is on its way to it, and while its reset is pending. The last
+condition holds from the cycle in which the top's first reset stage is asserted
+until one cycle after the engine's own stage releases. An idle engine therefore
+always sees its reset and never resumes an old tile. The test enable of every
+gate is ``scan_en``.
+
+Pipeline and latency
+--------------------
+
+A symbol takes a two-cycle slot in the CDF store and in the range coder. The
+four banks are read in the first cycle of a slot at the symbol's row, and
+written with the previous symbol's adapted row in the second, so one single-port
+access serves each cycle. A symbol that uses the row of the symbol just before
+it takes the forwarding register instead of the banks' data. The multiples of
+``fl`` and ``fh`` are formed in the CDF cycle, the coder reduces the products to
+carry-save form in its first cycle, and it subtracts and renormalizes in the
+second. Contexts depend only on records and neighbours, never on coding results,
+so they are formed ahead of the CDF stage and symbols issue back to back across
+record boundaries. Tile engine, Pipeline gives the stages inside the engine.
+
+The latency from a record's acceptance to its first symbol coded, with the
+tile's CDFs loaded and no back-pressure, is at most 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - ``mi`` handshake, ingress register
+   * - 1
+     - tile lookup, distribution register
+   * - 2
+     - repeater register at the engine's edge
+   * - 3
+     - engine record register
+   * - 4
+     - contexts of the first symbol, CDF row address to the banks
+   * - 5
+     - bank read, forwarding, adaptation, ``fl`` and ``fh`` registered
+   * - 6
+     - range coder, products to carry-save form
+   * - 7
+     - subtract and renormalize, first symbol coded
+   * - 8, 9
+     - margin for timing fixes
+
+The above line buffer is single-port and needs 16 accesses for each superblock
+(8 write-backs and 8 reads), one a cycle. A superblock of s symbols is coded in
+2s cycles, so one of fewer than 8 symbols stalls the engine by at most 16 - 2s
+cycles. These stalls are counted apart in the status words. At
+the worst-case density of 1.1 symbols per pixel a 64x64 superblock has about
+4,500 symbols, and the line buffer costs nothing.
+
+Each engine queues four records, a depth set by the round trip through the
+port, distribution and repeater registers. A record whose engine's queue is
+full holds the port, so the full rate holds only under the interleave and
+open-tile rules of Interface, Records and tiles.
+
+Timing
+------
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+The targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - input and output delay, ``mi_*`` (``mi_ready`` included)
+     - 320 ps
+   * - input and output delay, ``bs_*`` (``bs_tready`` included)
+     - 450 ps
+   * - input and output delay, ``cdf_*``
+     - 500 ps
+   * - input and output delay, ``ring_*``
+     - 4 ns
+   * - input and output delay, other ports in ``func``
+     - 500 ps
+   * - input and output delay, every port in ``shift``
+     - 4 ns
+   * - port driver and load
+     - ``BUFx4_ASAP7_75t_R``, 10 fF
+   * - skew among registers on port paths
+     - 30 ps
+   * - setup slack after placement, before routing
+     - -45 ps or better (5% of the period)
+   * - SLVT cells
+     - 25% of all cells, over every level
+
+Port delays count from the mean clock arrival at the registers. The Constraints
+page shows how the constraints apply these figures in each mode.
+
+Budgets of the main paths at SS, with scan flops, the memory derate, OCV and
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - parts
+     - total
+     - slack
+   * - issue (record or queue head to bank address)
+     - 50 ps clock to output, 550 ps contexts, row selection and address multiplexer, 55 ps memory setup, 30 ps uncertainty, 30 ps OCV
+     - 715 ps
+     - 194 ps
+   * - bank read, forwarding, adaptation
+     - 240 ps memory, 20 ps wire, 40 ps select, 330 ps adapter, 40 ps setup, 30 ps uncertainty, 30 ps OCV
+     - 730 ps
+     - 179 ps
+   * - forwarding loop
+     - 50 ps clock to output, 40 ps select, 330 ps adapter, 40 ps setup, 30 ps uncertainty, 20 ps OCV
+     - 510 ps
+     - 399 ps
+   * - range coder, first cycle
+     - 50 ps clock to output, 350 ps partial products to carry-save, 40 ps setup, 30 ps uncertainty, 20 ps OCV
+     - 490 ps
+     - 419 ps
+   * - range coder, second cycle
+     - 50 ps clock to output, 450 ps subtraction, leading-zero count and shift, 40 ps setup, 30 ps uncertainty, 25 ps OCV
+     - 595 ps
+     - 314 ps
+   * - engine ports
+     - registered on both sides
+     - 454 ps each side
+     -
+   * - distribution buses
+     - one register stage over each engine, at most 130 um of wire a stage
+     -
+     -
+
+The memory's 240 ps is its typical clock-to-output of 218 ps with the 10%
+derate. The adapter and coder figures are estimates until the first synthesis,
+at which ``hse_rc`` is timed alone.
+
+The engine's clock insertion is about 200 ps. The top's tree is balanced against
+it, so that top flops facing an engine are clocked within 30 ps of the engine's
+registers, and flat timing across both levels checks this. The memories' clock
+pins hang on the register tree, not on a separate macro tree. Synthesis uses RVT
+and LVT cells, and timing repair may add SLVT cells up to the limit above.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um2)
+   * - memories of one engine
+     - 6 x 702.2
+     - 4,213
+   * - engine scan flops (``SDFHx1``, 0.36 um2)
+     - 3,400
+     - 1,239
+   * - other engine cells (about 0.12 um2 each)
+     - 13,100
+     - 1,548
+   * - engine
+     -
+     - 7,000
+   * - top scan flops
+     - 4,500
+     - 1,640
+   * - other top cells
+     - 8,500
+     - 800
+   * - top, own logic
+     -
+     - 2,440
+   * - block at four engines
+     -
+     - 30,440
+
+Utilization is the whole block's standard-cell and memory area, summed flat over
+both levels, over the top's core. It is 62% at RTL freeze, so the core needs
+49,100 um2, which at 3:2 is 271 x 181 um. The first estimate of the outline is
+276 x 180 um (aspect 1.53, 61.3% full), which is four engine slots and a north
+band as derived below. The outline is fixed at RTL freeze from the synthesized
+area.
+
+Engine slot
+~~~~~~~~~~~
+
+Inside an engine the six memories stand in two columns against its west and
+east edges, with their pins facing the centre. A column is three memories high
+with a 2 um halo between them, which is 3 x 42.0 + 2 x 2 = 130 um, and 16.72 +
+2 = 18.72 um wide with the halo on its pin side. The slot is sized so that the
+engine's synthesized cells fill no more than 60% of the area beside the memory
+columns. That needs 2,787 / 0.6 = 4,645 um2 beside two columns of 2,434 um2,
+which is 9,512 um2. A slot of 68 x 140 um holds 9,520 um2 and leaves 4,653 um2
+beside the columns (59.9% full).
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - contents
+   * - west column, mirrored (``MY``)
+     - above line buffer at the north end, CDF banks 0 and 1 below it
+   * - east column (``R0``)
+     - output buffer at the north end, CDF banks 2 and 3 facing banks 0 and 1
+   * - between the CDF banks
+     - CDF adaptation, forwarding register
+   * - south of the adaptation
+     - range coder
+   * - north end
+     - sequencer, context builder, port registers
+
+Each memory keeps a 2 um halo and, in front of its pins, a channel for about
+five hold buffers on each of its 74 inputs, because the memory needs 50 ps of
+hold at every corner. The hold buffers add about 65 um2 to each column's
+channel, and the clock tree and timing repair add more. These come on top of
+the 60%. The 10 um between the columns' north ends and the slot's north edge
+hold the port registers.
+
+Every engine pin is on its north edge. The engine has 406 inputs and 238
+outputs, 644 pins on 68 um. At one pin on every second M5 track the edge holds
+708, so the pins take 91% of it.
+
+North band
+~~~~~~~~~~
+
+The four slots stand in a row, west to east, below a band that spans the full
+width. The band holds the pins, the ingress, the distribution buses, the CDF
+port manager and the merger, with the ring at its west end. Three buses run
+along the band and cross every engine boundary: the record bus (256 data bits,
+valid and a 4-bit age), the CDF load data (128 bits and valid) and the save data
+(128 bits and valid), 519 wires in all. They run on the horizontal layers M4
+(48 nm pitch) and M6 (64 nm pitch), which give 36.5 tracks per um of band
+height. With a quarter of the tracks lost to the grid and to vias, 27.3 tracks
+per um are usable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band height
+     - usable M4 and M6 tracks
+     - crossing buses
+   * - 24 um
+     - 656
+     - 79%
+   * - 40 um
+     - 1,094
+     - 47%
+
+The band is sized so that the crossing buses take no more than half of the
+usable tracks, because each engine's own signals (output words, status,
+credits and scan, 126 wires) and the band's local wiring share the rest. Half
+the tracks need 38 um, so the band is 40 um high and the slots 140 um. The
+record bus, the load data and the save data have one register stage over each
+engine, and status is read one 32-bit word at a time over the narrow ``st_``
+ports, so no wide status bus crosses the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - size
+   * - north band
+     - full width
+     - 276 x 40 um
+   * - engine slots
+     - four columns below the band, west to east, orientation ``R0``
+     - 68 x 140 um each
+   * - margin
+     - west and east ends of the slot row
+     - 2 um each
+
+The flow rounds these sizes to the placement grid. The engine is 68.04 x
+140.4 um, and the top's outline is 275.6 x 183.6 um with a core margin of about
+1 um.
+
+All wide interfaces sit on the north edge in the pin order of the encoder
+channel, which Integration, Pins gives. The ring and its clock and reset sit
+on the west edge. The east and south edges carry no pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+   * - engine
+     - M1 and M2 rails, M5, M6 and M7 straps, supply pins on M7
+   * - top
+     - rails and straps as in the engine under the band's cells, M8 and M9 straps over the whole die, fed at the chip's bumps
+   * - signals
+     - M1 to M7, with the router starting at M2
+
+Static IR drop is held within 3% of the supply on each rail. The drops of the
+two levels add, so the budget is shared as 0.5% inside the engine and 2.5%
+above it. The top takes the larger share because it carries the whole block's
+current from the bumps over M8 and M9.
+
+Each CDF bank is taken to draw 2 mW and each other memory 1 mW, which is 10 mW
+for an engine and 40 mW for the block. The memory's timing view already charges
+about 3.1 mW at 1.1 GHz (1.345 pJ on each clock edge and 129 uW of leakage).
+The sign-off command adds any macro power that it is given to that view's own,
+so a stated 2 mW would count as 5.1 mW. No macro power is therefore stated to
+it, and its drop, which charges every memory with 3.1 mW, is an upper bound.
+The project's own IR report scales the memory currents to the specified 2 mW
+and 1 mW and gives the drop that is held to the budget. Both figures are
+estimates, because the memory has an abstract and a typical view only.
+
+Scan
+----
+
+Every flop is a scan flop, and the chains are declared in the RTL with their
+outputs tied low and stitched by the flow. At four engines there are 22 chains
+(``4*ENGINES+6`` in general).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains
+     - flops a chain (planned)
+   * - 4i to 4i+3
+     - engine i, four chains
+     - about 850
+   * - 4*ENGINES to 4*ENGINES+4
+     - the top's ``clk`` flops, five chains
+     - about 720
+   * - 4*ENGINES+5
+     - the top's ``ring_clk`` flops
+     - the ring's flops
+
+No chain mixes clocks, and none ends on a synchronizer's first stage. Chains are
+stitched by location after the first global placement, and the order and length
+of each chain are reported. ASAP7's scan flop has only an inverted output, so
+a chain may invert, and the shift simulation allows for it. Every clock gate
+passes the clock while ``scan_en`` is 1, so every flop shifts. A chain of 850
+flops loads in 8.5 us at 100 MHz.
+
+Verification
+------------
+
+The reference model (``model/``) follows the Coding page bit for bit. It also
+decodes its own output, and its self-test checks that the decoder recovers every
+coded field and the same adapted rows for random legal tiles. A generator writes
+the testbench's cases from the model into ``tests/cases/``.
+
+The self-checking testbench of ``kimberley_hse`` rests only on the specification
+pages and the model's cases, never on the RTL. It checks every stream byte and
+every saved CDF set against the model, and checks the AXI4 and stream handshake
+rules at every port. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``+test=workload``
+     - sustained coding with every engine busy, measured over the ring from the status counters (``FIGURE sym_per_kcycle`` and ``FIGURE engines``) against the rate of Throughput and engine count. Its activity gives power.
+   * - ``+test=latency``
+     - one record after the load, ``FIGURE first_symbol_cycles`` at most 10
+   * - ``+test=random``
+     - random tiles one and two superblocks wide with random back-pressure on every channel
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-burst on every AXI4 channel and mid-packet on the stream, with one engine idle and one busy, then an ``mi`` access in the first cycle after the reset and the whole case again
+   * - ``+test=reset_ring``
+     - ``ring_rst_n`` alone in mid-traffic, the core coding on with its committed configuration, a ring access in the first cycle after the reset
+   * - ``+test=ring``
+     - every register and status word, packets for other blocks, and a core reset without a new commit
+   * - ``+test=carry``
+     - long runs of 0xFF bytes and carries into them
+   * - ``+test=tiles5``
+     - ``ENGINES`` + 1 tile starts, the waiting start counted
+   * - ``+test=frames``
+     - loads of sets just saved, with write responses delayed by hundreds of cycles
+   * - ``+test=unequal``
+     - unequal tiles, rate reported as ``FIGURE unequal_sym_per_kcycle``
+   * - ``+test=skip``
+     - superblocks of skip blocks, line-buffer stalls against the bound of Pipeline and latency
+   * - ``+test=tagreuse``
+     - a tile tag reused while the old tile's packet is held by back-pressure
+
+The sign-off command runs these on the RTL and on the netlists, measures
+coverage and runs mutants. The project's own checks cover the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - covers
+   * - ``tests/run_sram.sh``
+     - the memory model's plain write and unknown read data
+   * - datapath test
+     - CDF store, range coder and output buffer against the model for thousands of random symbols
+   * - four-state run
+     - no control output unknown after reset has been applied for four cycles
+   * - shift simulation
+     - every scan chain flushed end to end
+   * - floorplan check
+     - flat utilization, halos, pin sides, memory orientation, chains, routing layers, SLVT share
+   * - flat timing
+     - both levels with their parasitics, port-register skew across the engine edge
+   * - IR report
+     - drop with the specified memory power, against each level's share
