@@ -331,8 +331,8 @@ def case_frames(summary):
                   tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg) for tag in range(4)]
     second = [Tile(tag, set_address(4 + tag), set_address(tag), 2 - tag % 2,
                    tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg) for tag in range(4)]
-    stream = [tile.start() for tile in first]
-    proportional(first, stream, joined=lambda tile: second[tile.tag] if tile in first else None)
+    rest = [tile.start() for tile in first]
+    proportional(first, rest, joined=lambda tile: second[tile.tag] if tile in first else None)
 
     # four tiles load one set; the short tile 0 saves into it while the others still load it
     shared = set_address(2)
@@ -340,11 +340,57 @@ def case_frames(summary):
     third = [Tile(0, shared, shared, 1, [short], cfg)]
     third += [Tile(tag, shared, set_address(7 + tag), 2, tile_blocks(rng, cfg, 1, SPLIT_MORE), cfg)
               for tag in range(1, 4)]
-    stream.extend(tile.start() for tile in third)
-    stream.extend((0, record) for record in third[0].records)
-    stream.append(third[0].end())
-    proportional(third[1:], stream)
+    rest.extend(tile.start() for tile in third)
+    rest.extend((0, record) for record in third[0].records)
+    rest.append(third[0].end())
+    proportional(third[1:], rest)
+
+    # Sent first, while engine 3 has never been bound. Tiles of new tags start right after
+    # the ends of tags 4 to 6 and load the sets those tiles save, so neither the saving
+    # tile's engine nor its tag holds them back, only the load's wait on the save.
+    fill_sets(rng, memory, range(11, 17))
+    split_top = SPLIT_MORE[:3] + ([0, 0, 0, 1] + [0] * 6,)
+    saving = [Tile(4 + i, set_address(11 + i), set_address(14 + i), 2 - i % 2,
+                   tile_blocks(rng, cfg, 2, split_top), cfg) for i in range(3)]
+    loading = [Tile(8 + i, set_address(14 + i), set_address(17 + i), 1 + i % 2,
+                    tile_blocks(rng, cfg, 1, SPLIT_MORE), cfg) for i in range(3)]
+    stream = [tile.start() for tile in saving]
+    proportional(saving, stream, joined=lambda tile: loading[tile.tag - 4] if tile in saving else None)
+    check_loads_after_saves(stream, memory, cfg, saving, loading)
+    stream.extend(rest)
     write_case("frames", cfg, stream, memory, summary)
+
+
+def check_loads_after_saves(stream, memory, cfg, saving, loading):
+    """Each loading tile starts right after the end of the tile that saves its set, under
+    a new tag and with at most two other tiles open, and the old content of that set
+    codes other bytes."""
+    save_of = {tile.tag: tile.save for tile in saving}
+    used = set()
+    open_tags = set()
+    for index, (tag, record) in enumerate(stream):
+        kind = record & 3
+        if kind == model.KIND_TILE_START:
+            for tile in loading:
+                if tile.tag != tag:
+                    continue
+                ended, previous = stream[index - 1]
+                if (previous & 3 != model.KIND_TILE_END or save_of.get(ended) != tile.load
+                        or tag in used or len(open_tags) > 2):
+                    raise AssertionError("frames: tag %d does not load a set just saved" % tag)
+            used.add(tag)
+            open_tags.add(tag)
+        elif kind == model.KIND_TILE_END:
+            open_tags.discard(tag)
+
+    run = model.run_block(stream, cfg, memory)
+    for tile in loading:
+        stale = model.TileEncoder(tile.width, model.load_rows(memory, tile.load), cfg)
+        for record in tile.records:
+            stale.block(record)
+        coded = [data for tag, data in run.packets if tag == tile.tag]
+        if stale.finish()[0] == coded[0]:
+            raise AssertionError("frames: tag %d codes alike from the old set" % tile.tag)
 
 
 def case_unequal(summary):
