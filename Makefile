@@ -1,0 +1,156 @@
+NUM_CORES ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export NUM_CORES FLOW_HOME
+
+# RTL files of a level, as its design file lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+ENGINE := hse_engine
+TOP := kimberley_hse
+
+.PHONY: all flow clean FORCE
+all: flow
+
+include tools/flow.mk
+
+# memory list of the kit
+$(BUILD)/macros.mk: flow/scripts/macros.tcl
+	@mkdir -p $(@D)
+	tclsh $< $(PLATFORM_DIR) > $@.tmp && mv $@.tmp $@
+
+include $(BUILD)/macros.mk
+
+# A stage's inputs are summed by content: the section of its design's
+# config.mk that the stage reads, and its scripts. A sum is rewritten only
+# when it changes, so a stage reruns only when its own inputs change.
+STAGE_SECTIONS := design and libraries|floorplan|placement|clock tree|routing|finishing|views
+define section_sum
+	@mkdir -p $(@D)
+	@{ awk -v wanted='$(2)' '/^# / { name = substr($$0, 3); if (name ~ "^($(STAGE_SECTIONS))$$") keep = (name ~ "^(" wanted ")$$") } keep' $(1); \
+	  cat $(3) /dev/null; } | md5sum > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+endef
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# pictures of a stage, drawn from its DEF
+define pictures
+	STAGE_DB=$(call results,$(1))/$(2).odb STAGE_DEF=$(BUILD)/$(1)/$(2).def \
+	  $(call layout_script,flow/scripts/write_def.tcl,$(BUILD)/$(1)/logs/$(2)_def.log)
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(BUILD)/$(1)/$(2).def PICTURE_DIR=$(BUILD)/$(1)/pictures \
+	  PICTURE_STAGE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(LEFS.$(1))" openroad -no_init -no_splash -exit flow/scripts/pictures.tcl \
+	  > $(BUILD)/$(1)/logs/$(2)_pictures.log 2>&1
+endef
+
+# $(eval $(call level,design,short name,constraints,black boxes,design file))
+define level
+$(2)_RESULTS := $(call results,$(1))
+
+$(2)_RTL := $$(call design_files,$(5))
+$(BUILD)/$(1)/synth/netlist.v: $$($(2)_RTL) $(5) tools/synth.tcl $(3) $(BUILD)/macros.mk
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(3),$(4),$$(foreach m,$$(MACROS.$(1)),$$(MACRO_LIB.$$(m))),$$($(2)_RTL))
+
+$(BUILD)/$(1)/floorplan.sum: FORCE | $$(FLOORPLAN_DEPS.$(1))
+	$$(call section_sum,flow/$(1)/config.mk,design and libraries|floorplan,$$(FLOORPLAN_INPUTS.$(1)))
+$(BUILD)/$(1)/place.sum: FORCE
+	$$(call section_sum,flow/$(1)/config.mk,placement,$$(PLACE_INPUTS.$(1)))
+$(BUILD)/$(1)/cts.sum: FORCE
+	$$(call section_sum,flow/$(1)/config.mk,clock tree,$$(CTS_INPUTS.$(1)))
+$(BUILD)/$(1)/route.sum: FORCE
+	$$(call section_sum,flow/$(1)/config.mk,routing,$$(ROUTE_INPUTS.$(1)))
+$(BUILD)/$(1)/final.sum: FORCE
+	$$(call section_sum,flow/$(1)/config.mk,finishing,$$(FINAL_INPUTS.$(1)))
+$(BUILD)/$(1)/views.sum: FORCE
+	$$(call section_sum,flow/$(1)/config.mk,views,flow/scripts/views.tcl $(3))
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/floorplan.sum
+	@mkdir -p $$($(2)_RESULTS)
+	cp $(BUILD)/$(1)/synth/netlist.v $$($(2)_RESULTS)/1_2_yosys.v
+	cp $(3) $$($(2)_RESULTS)/1_2_yosys.sdc
+	$$(call layout_flow,$(1),do-1_synth do-floorplan)
+	touch $$@
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/floorplan.done $(BUILD)/$(1)/place.sum
+	$$(call layout_flow,$(1),do-place)
+	$$(call pictures,$(1),3_place)
+	touch $$@
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/cts.sum
+	$$(call layout_flow,$(1),do-cts)
+	touch $$@
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/route.sum
+	$$(call layout_flow,$(1),do-route)
+	$$(call pictures,$(1),5_route)
+	touch $$@
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/final.sum
+	$$(call layout_flow,$(1),do-finish do-gds)
+	touch $$@
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.sum
+	$$(foreach corner,SS TT FF,$$(call views,$(1),$$(corner),$(3))$$(newline))
+	touch $$@
+
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) views-$(2)
+synth-$(2): $(BUILD)/$(1)/synth/netlist.v
+floorplan-$(2): $(BUILD)/$(1)/floorplan.done
+place-$(2): $(BUILD)/$(1)/place.done
+cts-$(2): $(BUILD)/$(1)/cts.done
+route-$(2): $(BUILD)/$(1)/route.done
+final-$(2): $(BUILD)/$(1)/final.done
+views-$(2): $(BUILD)/$(1)/views.done
+endef
+
+define newline
+
+
+endef
+
+# one session for each corner, so that no view takes another corner's timing
+VIEW_NAME.SS := ss
+VIEW_NAME.TT := tt
+VIEW_NAME.FF := ff
+define views
+	VIEW_CORNER=$(2) VIEW_DESIGN=$(1) VIEW_DB=$(call results,$(1))/6_final.odb \
+	  VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_SDC=$(3) VIEW_MACRO_LIBS="$(subst CORNER,$(VIEW_NAME.$(2)),$(VIEW_LIBS.$(1)))" \
+	  VIEW_DIR=$(BUILD)/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/scripts/views.tcl,$(BUILD)/$(1)/logs/views_$(2).log)
+endef
+
+# engine
+MACROS.$(ENGINE) := fakeram_256x64
+LEFS.$(ENGINE) = $(foreach m,$(MACROS.$(ENGINE)),$(MACRO_LEF.$(m)))
+VIEW_LIBS.$(ENGINE) = $(foreach m,$(MACROS.$(ENGINE)),$(MACRO_LIB.$(m)))
+FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macros.tcl \
+  flow/scripts/engine_grid.tcl flow/scripts/engine_pins.tcl flow/scripts/scan_swap.tcl
+PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl
+CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl
+ROUTE_INPUTS.$(ENGINE) :=
+FINAL_INPUTS.$(ENGINE) :=
+$(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE).json))
+
+# top, with the engine as a hard macro
+MACROS.$(TOP) :=
+LEFS.$(TOP) := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
+VIEW_LIBS.$(TOP) := $(BUILD)/$(ENGINE)/views/$(ENGINE)_CORNER.lib
+FLOORPLAN_DEPS.$(TOP) := $(BUILD)/$(ENGINE)/views.done
+FLOORPLAN_INPUTS.$(TOP) := flow/scripts/wire_rc.tcl flow/scripts/top_macros.tcl \
+  flow/scripts/top_grid.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl \
+  $(addprefix $(BUILD)/$(ENGINE)/views/$(ENGINE),.lef _ss.lib _ff.lib)
+PLACE_INPUTS.$(TOP) := flow/scripts/scan_stitch.tcl
+CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl
+ROUTE_INPUTS.$(TOP) :=
+FINAL_INPUTS.$(TOP) := $(call results,$(ENGINE))/6_final.gds
+$(eval $(call level,$(TOP),top,constraints/$(TOP).sdc,$(ENGINE),design.json))
+
+flow: views-engine views-top
+
+clean:
+	rm -rf $(BUILD)/$(ENGINE) $(BUILD)/$(TOP) $(BUILD)/macros.mk
+
+# tests, CI and sign-off add their targets here
+-include mk/*.mk

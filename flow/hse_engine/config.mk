@@ -1,0 +1,56 @@
+# design and libraries
+export DESIGN_NAME = hse_engine
+export PLATFORM = asap7
+
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+include $(PROJECT_ROOT)/build/macros.mk
+DESIGN_MACROS = fakeram_256x64
+$(foreach macro,$(DESIGN_MACROS),$(if $(filter $(macro),$(KIT_MACROS)),,$(error $(macro) is not in the macro list)))
+export MACRO_NAMES = $(DESIGN_MACROS)
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hse_engine.sdc
+export HSE_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(DESIGN_MACROS),$(MACRO_LEF.$(macro)))
+export ADDITIONAL_LIBS = $(foreach macro,$(DESIGN_MACROS),$(MACRO_LIB.$(macro)))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+
+# Flops without a scan twin, and SLVT until repair after the clock tree. The
+# platform sets its own list after this file is read, so this one overrides it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *_SL
+export SLVT_CELLS = *_SL
+
+# floorplan
+export DIE_AREA = 0 0 68.256 140.4
+export CORE_AREA = 0.54 0.54 67.716 139.86
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/engine_grid.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/engine_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_detach_memories.tcl
+export CLOCK_DETACHED_MACROS = $(DESIGN_MACROS)
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,55 @@
+# design and libraries
+export DESIGN_NAME = kimberley_hse
+export PLATFORM = asap7
+
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+ENGINE_VIEWS = $(PROJECT_ROOT)/build/hse_engine/views
+ENGINE_RESULTS = $(PROJECT_ROOT)/build/hse_engine/results/asap7/hse_engine/base
+ENGINES = 4
+
+export MACRO_NAMES = hse_engine
+export SDC_FILE = $(PROJECT_ROOT)/constraints/kimberley_hse.sdc
+export HSE_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(ENGINE_VIEWS)/hse_engine.lef
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)/hse_engine_ss.lib
+export ADDITIONAL_GDS = $(ENGINE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/hse_engine_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS)/hse_engine_ff.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+
+# Flops without a scan twin, and SLVT until repair after the clock tree. The
+# platform sets its own list after this file is read, so this one overrides it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *_SL
+export SLVT_CELLS = *_SL
+
+# floorplan
+export DIE_AREA = 0 0 275.616 183.6
+export CORE_AREA = 1.296 1.08 274.32 182.52
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 0 0.54
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_SCRIPTS)/top_grid.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = $(foreach bit,0 1 2 3 4,clk $(shell expr 4 \* $(ENGINES) + $(bit))) ring_clk $(shell expr 4 \* $(ENGINES) + 5)
+
+# clock tree
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

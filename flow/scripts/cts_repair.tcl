@@ -1,0 +1,119 @@
+set block [ord::get_db_block]
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# leaf nets of the tree below a net: those that reach flops
+proc clock_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set has_flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^SDF} [[$inst getMaster] getName]]} {
+        set has_flops 1
+      }
+    }
+    if {$has_flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each memory gets a leaf buffer of its own, beside the leaf nearest its clock
+# pin and driven from the same net, so that it is clocked with the registers.
+# Hung on a leaf net itself, its large clock pin put it 35 ps behind them.
+if {![info exists ::detached_memory_clocks]} {
+  set ::detached_memory_clocks {}
+}
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set index 0
+foreach entry $::detached_memory_clocks {
+  lassign $entry inst net_name
+  set root [$block findNet $net_name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best NULL
+  set best_distance -1
+  foreach leaf [clock_leaves $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![is_tree_cell $driver]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    $pin connect $root
+    utl::report "Clock of [$inst getName] taken from [$root getName], which has no tree"
+    continue
+  }
+  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_memory_$index"]
+  set net [odb::dbNet_create $block "clknet_memory_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::report "Clock of [$inst getName] taken beside [$best getName]"
+  incr index
+}
+
+# port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+source $::env(HSE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SLVT is taken only here, and its share is reported
+unset_dont_use $::env(SLVT_CELLS)
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match $::env(SLVT_CELLS) [$master getName]]} {
+    incr slvt
+  }
+}
+set report [open $::env(REPORTS_DIR)/4_cts_repaired.rpt w]
+puts $report [format "slvt_cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}]]
+puts $report "setup_worst_slack [worst_slack -max]"
+puts $report "setup_tns [total_negative_slack -max]"
+puts $report "hold_worst_slack [worst_slack -min]"
+puts $report "hold_tns [total_negative_slack -min]"
+close $report
+if {$slvt > 0.25 * $cells} {
+  utl::error FLW 931 "SLVT takes $slvt of $cells cells, over the quarter that the specification allows"
+}

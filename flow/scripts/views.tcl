@@ -1,0 +1,46 @@
+set corner $::env(VIEW_CORNER)
+set design $::env(VIEW_DESIGN)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# one corner's libraries, memories last
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
+}
+foreach lib $::env(VIEW_MACRO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# The clock port's driver would count into every arc of the model, so the
+# constraints are read without their driving cells. Data inputs lose theirs
+# too, which changes nothing, since the model's arcs are tables over slew.
+file mkdir $::env(VIEW_DIR)
+set source [open $::env(VIEW_SDC)]
+set text [read $source]
+close $source
+set view_sdc $::env(VIEW_DIR)/${design}_views.sdc
+set copy [open $view_sdc w]
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell *" [string trimleft $line]]} {
+    puts $copy $line
+  }
+}
+close $copy
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
+
+# the top applies its own derates to the block
+unset_timing_derate
+set_clock_latency -source 0 [all_clocks]
+
+set stem $::env(VIEW_DIR)/${design}_[string tolower $corner]
+write_timing_model -library_name ${design}_[string tolower $corner] $stem.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+}
+report_checks -path_delay min_max -format end > $stem.paths.txt

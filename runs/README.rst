@@ -1,0 +1,191 @@
+Runs
+====
+
+Each row is one run of the flow at full size, from synthesis to the stage
+that it reached. Slacks are the flow's own, at the slow corner for setup and
+the fast corner for hold, with scan flops, clock gates, 5% OCV, the memories'
+10% derate and the specification's uncertainty. Placement slack is taken with
+ideal clocks, and later slack with the built tree. Overflow is the global
+router's total, and DRC counts the detailed router's last markers. Area is
+the standard-cell area after routing, memories and fill left out. The
+memories have a typical view only, so every figure that rests on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - e1
+     - ``hse_engine``
+     - GDS
+     - +21.8
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - Engine power grid
+   * - e2
+     - ``hse_engine``
+     - GDS
+     - +10.3
+     - 0
+     - not recorded
+     - 2
+     - 0
+     - not recorded
+     - Engine power grid
+   * - e3
+     - ``hse_engine``
+     - views
+     - +3.9
+     - 0
+     - +0.2
+     - 2
+     - 0
+     - 2,937
+     - Engine outline
+   * - t1
+     - ``kimberley_hse``
+     - views
+     - -181.0
+     - -26,302
+     - +13.7
+     - 1,260
+     - 0
+     - 5,517
+     - First top run
+   * - t2
+     - ``kimberley_hse``
+     - detailed route
+     - -265.1 (global route)
+     - -181,690 (global route)
+     - not recorded
+     - 1,907
+     - 0
+     - not recorded
+     - Band halo
+   * - e4
+     - ``hse_engine``
+     - views
+     - +4.4
+     - 0
+     - +10.7
+     - 3
+     - 0
+     - 2,956
+     -
+   * - t3
+     - ``kimberley_hse``
+     - views
+     - +30.3
+     - 0
+     - +13.8
+     - 1,315
+     - 0
+     - 5,422
+     - First top run
+   * - e5
+     - ``hse_engine``
+     - views
+     - +5.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 2,931
+     - Memory clocks
+   * - t4
+     - ``kimberley_hse``
+     - views
+     - +51.7
+     - 0
+     - +9.8
+     - 1,410
+     - 0
+     - 5,342
+     - Tie cells
+   * - e6
+     - ``hse_engine``
+     - views
+     - +5.3
+     - 0
+     - +1.6
+     - 1
+     - 0
+     - 2,927
+     -
+   * - t5
+     - ``kimberley_hse``
+     - views
+     - +21.0
+     - 0
+     - +13.5
+     - 1,089
+     - 0
+     - 5,354
+     - Tie cells
+
+Slack of the same runs at the earlier stages, against the target of -45 ps
+before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS after placement (ps)
+     - WNS after the clock tree and repair (ps)
+     - WNS after global routing (ps)
+   * - e3
+     - +35.0
+     - +2.8
+     - +1.9
+   * - t1
+     - -179.8 (-26.8 without ``scan_en``)
+     - -177.1
+     - -235.2
+   * - t2
+     - -87.3
+     - -159.9
+     - -265.1
+   * - e4
+     - +31.2
+     - +2.0
+     - +0.7
+   * - t3
+     - +18.1
+     - +13.3
+     - +21.1
+   * - e5
+     - +31.2
+     - +2.4
+     - +3.2
+   * - t4
+     - +25.5
+     - +5.4
+     - +37.2
+   * - e6
+     - +30.1
+     - +0.1
+     - +5.7
+   * - t5
+     - +29.6
+     - +12.6
+     - +30.2
+
+``make flow`` ran on four threads. It took 4 min 45 s for e4 and t3 from the
+RTL, 3 min 20 s for e5 from its clock tree and t4 from its synthesis, and
+3 min 42 s for e6 and t5 from the RTL.
+
+A second ``make flow`` of e6 and t5, from a fresh copy of the project with a
+plain ``build/`` folder, gave the same netlists byte for byte and the same
+figures, in 4 min 15 s.
