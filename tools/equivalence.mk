@@ -1,0 +1,35 @@
+EQCHECK_EXE ?= $(shell command -v eqcheck)
+EQCHECK_REF_EXE ?= $(shell command -v gatesyn)
+EQ_PLATFORM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(wildcard $(EQ_PLATFORM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) $(EQ_PLATFORM)/fakeram_256x64.lib
+
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# $(call equivalence,design,design json,clocks,black boxes)
+# The checker refuses inputs reached through a link and inputs in its own folder, so it runs in the real
+# build folder with its inputs one folder below.
+define equivalence
+	@test -f $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.v || { echo "$(1): the flow wrote no final netlist"; exit 1; }
+	@rm -rf $(BUILD)/equivalence/$(1) && mkdir -p $(BUILD)/equivalence/$(1)/in
+	@cp -r $(BUILD)/$(1)/synth/hints $(BUILD)/equivalence/$(1)/in/hints
+	@echo "$(1): reference of the RTL"
+	@$(EQCHECK_REF_EXE) ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --blackbox ,$(4)) \
+	  --remove-port scan_out -o $(BUILD)/equivalence/$(1)/in/ref.v $(call json_files,$(2)) \
+	  > $(BUILD)/equivalence/$(1)/ref.log 2>&1 || { tail -20 $(BUILD)/equivalence/$(1)/ref.log; exit 1; }
+	@python3 tools/equivalence_job.py --folder $(BUILD)/equivalence/$(1) --top $(1) \
+	  --netlist $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.v --remove-port scan_out \
+	  $(addprefix --clock ,$(3)) $(addprefix --lib ,$(EQ_LIBS))
+	@echo "$(1): final netlist against the reference"
+	@cd $$(realpath $(BUILD)/equivalence/$(1)) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict\|Found difference\|diagnosis" run.log | cut -c1-400 | tail -8; exit $$status
+endef
+
+.PHONY: equivalence equivalence-engine equivalence-top
+equivalence: equivalence-engine equivalence-top
+
+equivalence-engine:
+	$(call equivalence,hse_engine,designs/hse_engine.json,clk,)
+
+equivalence-top:
+	$(call equivalence,kimberley_hse,design.json,clk ring_clk,hse_engine)
