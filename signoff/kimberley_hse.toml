@@ -1,0 +1,117 @@
+include = "signoff/kimberley_hse.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kimberley_hse/synth/netlist.v"
+def = "build/kimberley_hse/results/asap7/kimberley_hse/base/6_final.def"
+gds = "build/kimberley_hse/results/asap7/kimberley_hse/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kimberley_hse.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kimberley_hse.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "hse_engine"
+lef = "build/hse_engine/views/hse_engine.lef"
+gds = "build/hse_engine/results/asap7/hse_engine/base/6_final.gds"
+lib = { slow = "build/hse_engine/views/hse_engine_ss.lib", typical = "build/hse_engine/views/hse_engine_tt.lib", fast = "build/hse_engine/views/hse_engine_ff.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.command_req", "u_ring.command_bits", "u_ring.command_config", "u_ring.status_req", "u_ring.select_unit", "u_ring.select_word"]
+reason = "ring to core: the command and status-read requests and the data that they hold stable each pass a two-flop hse_sync, and the core takes the data only after its request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.command_ack", "u_ring.status_ack", "u_ring.config_valid", "u_ring.status_hold"]
+reason = "core to ring: the acknowledges, the valid flag of the committed configuration and the held status word each pass a two-flop hse_sync, and the ring takes the word only after the acknowledge is seen"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "cdf_arlen", "cdf_awlen", "cdf_arsize", "cdf_awsize", "cdf_arburst", "cdf_awburst", "cdf_wstrb",
+  "cdf_arid[3]", "cdf_awid[3]",
+  "cdf_araddr[0]", "cdf_araddr[1]", "cdf_araddr[2]", "cdf_araddr[3]", "cdf_araddr[4]", "cdf_araddr[5]", "cdf_araddr[6]", "cdf_araddr[7]",
+  "cdf_awaddr[0]", "cdf_awaddr[1]", "cdf_awaddr[2]", "cdf_awaddr[3]", "cdf_awaddr[4]", "cdf_awaddr[5]", "cdf_awaddr[6]", "cdf_awaddr[7]",
+]
+reason = "every CDF burst is 16 beats of 16 bytes, INCR, starting on a 256-byte boundary and writing every byte, and its ID is an engine number below 8"
+
+[[allow]]
+what = "unread_input"
+names = ["cdf_rid", "cdf_bid"]
+reason = "loads are served one at a time and saves one at a time, so read data and write responses are matched by order and their IDs are not read"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement; the RTL ties the top's scan_out bits low"
+
+# The chip's bumps land on the M9 straps. A bump of each rail stands on every other strap of that rail (43.2 um
+# apart), in four rows 45.9 um apart, and its 16 um pad feeds the strap at its centre and 7 um either side.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 9.296, 15.95], ["M9", 9.296, 22.95], ["M9", 9.296, 29.95],
+  ["M9", 52.496, 15.95], ["M9", 52.496, 22.95], ["M9", 52.496, 29.95],
+  ["M9", 95.696, 15.95], ["M9", 95.696, 22.95], ["M9", 95.696, 29.95],
+  ["M9", 138.896, 15.95], ["M9", 138.896, 22.95], ["M9", 138.896, 29.95],
+  ["M9", 182.096, 15.95], ["M9", 182.096, 22.95], ["M9", 182.096, 29.95],
+  ["M9", 225.296, 15.95], ["M9", 225.296, 22.95], ["M9", 225.296, 29.95],
+  ["M9", 268.496, 15.95], ["M9", 268.496, 22.95], ["M9", 268.496, 29.95],
+  ["M9", 9.296, 61.85], ["M9", 9.296, 68.85], ["M9", 9.296, 75.85],
+  ["M9", 52.496, 61.85], ["M9", 52.496, 68.85], ["M9", 52.496, 75.85],
+  ["M9", 95.696, 61.85], ["M9", 95.696, 68.85], ["M9", 95.696, 75.85],
+  ["M9", 138.896, 61.85], ["M9", 138.896, 68.85], ["M9", 138.896, 75.85],
+  ["M9", 182.096, 61.85], ["M9", 182.096, 68.85], ["M9", 182.096, 75.85],
+  ["M9", 225.296, 61.85], ["M9", 225.296, 68.85], ["M9", 225.296, 75.85],
+  ["M9", 268.496, 61.85], ["M9", 268.496, 68.85], ["M9", 268.496, 75.85],
+  ["M9", 9.296, 107.75], ["M9", 9.296, 114.75], ["M9", 9.296, 121.75],
+  ["M9", 52.496, 107.75], ["M9", 52.496, 114.75], ["M9", 52.496, 121.75],
+  ["M9", 95.696, 107.75], ["M9", 95.696, 114.75], ["M9", 95.696, 121.75],
+  ["M9", 138.896, 107.75], ["M9", 138.896, 114.75], ["M9", 138.896, 121.75],
+  ["M9", 182.096, 107.75], ["M9", 182.096, 114.75], ["M9", 182.096, 121.75],
+  ["M9", 225.296, 107.75], ["M9", 225.296, 114.75], ["M9", 225.296, 121.75],
+  ["M9", 268.496, 107.75], ["M9", 268.496, 114.75], ["M9", 268.496, 121.75],
+  ["M9", 9.296, 153.65], ["M9", 9.296, 160.65], ["M9", 9.296, 167.65],
+  ["M9", 52.496, 153.65], ["M9", 52.496, 160.65], ["M9", 52.496, 167.65],
+  ["M9", 95.696, 153.65], ["M9", 95.696, 160.65], ["M9", 95.696, 167.65],
+  ["M9", 138.896, 153.65], ["M9", 138.896, 160.65], ["M9", 138.896, 167.65],
+  ["M9", 182.096, 153.65], ["M9", 182.096, 160.65], ["M9", 182.096, 167.65],
+  ["M9", 225.296, 153.65], ["M9", 225.296, 160.65], ["M9", 225.296, 167.65],
+  ["M9", 268.496, 153.65], ["M9", 268.496, 160.65], ["M9", 268.496, 167.65],
+]
+sources.VSS = [
+  ["M9", 28.296, 15.95], ["M9", 28.296, 22.95], ["M9", 28.296, 29.95],
+  ["M9", 71.496, 15.95], ["M9", 71.496, 22.95], ["M9", 71.496, 29.95],
+  ["M9", 114.696, 15.95], ["M9", 114.696, 22.95], ["M9", 114.696, 29.95],
+  ["M9", 157.896, 15.95], ["M9", 157.896, 22.95], ["M9", 157.896, 29.95],
+  ["M9", 201.096, 15.95], ["M9", 201.096, 22.95], ["M9", 201.096, 29.95],
+  ["M9", 244.296, 15.95], ["M9", 244.296, 22.95], ["M9", 244.296, 29.95],
+  ["M9", 28.296, 61.85], ["M9", 28.296, 68.85], ["M9", 28.296, 75.85],
+  ["M9", 71.496, 61.85], ["M9", 71.496, 68.85], ["M9", 71.496, 75.85],
+  ["M9", 114.696, 61.85], ["M9", 114.696, 68.85], ["M9", 114.696, 75.85],
+  ["M9", 157.896, 61.85], ["M9", 157.896, 68.85], ["M9", 157.896, 75.85],
+  ["M9", 201.096, 61.85], ["M9", 201.096, 68.85], ["M9", 201.096, 75.85],
+  ["M9", 244.296, 61.85], ["M9", 244.296, 68.85], ["M9", 244.296, 75.85],
+  ["M9", 28.296, 107.75], ["M9", 28.296, 114.75], ["M9", 28.296, 121.75],
+  ["M9", 71.496, 107.75], ["M9", 71.496, 114.75], ["M9", 71.496, 121.75],
+  ["M9", 114.696, 107.75], ["M9", 114.696, 114.75], ["M9", 114.696, 121.75],
+  ["M9", 157.896, 107.75], ["M9", 157.896, 114.75], ["M9", 157.896, 121.75],
+  ["M9", 201.096, 107.75], ["M9", 201.096, 114.75], ["M9", 201.096, 121.75],
+  ["M9", 244.296, 107.75], ["M9", 244.296, 114.75], ["M9", 244.296, 121.75],
+  ["M9", 28.296, 153.65], ["M9", 28.296, 160.65], ["M9", 28.296, 167.65],
+  ["M9", 71.496, 153.65], ["M9", 71.496, 160.65], ["M9", 71.496, 167.65],
+  ["M9", 114.696, 153.65], ["M9", 114.696, 160.65], ["M9", 114.696, 167.65],
+  ["M9", 157.896, 153.65], ["M9", 157.896, 160.65], ["M9", 157.896, 167.65],
+  ["M9", 201.096, 153.65], ["M9", 201.096, 160.65], ["M9", 201.096, 167.65],
+  ["M9", 244.296, 153.65], ["M9", 244.296, 160.65], ["M9", 244.296, 167.65],
+]
