@@ -1,0 +1,3 @@
+export DESIGN_NAME = kimberley_hse
+export PLATFORM = asap7
+export CORE_AREA = 2 2 48 190
