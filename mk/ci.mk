@@ -1,0 +1,90 @@
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+CI_DIR := $(BUILD)/ci
+CI_JOBS ?= 4
+CI_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+CI_ENGINE_DEF := $(BUILD)/hse_engine/3_place.def
+CI_TOP_DEF := $(BUILD)/kimberley_hse/3_place.def
+CI_ENGINE_LEF := $(BUILD)/hse_engine/views/hse_engine.lef
+
+# the latest layout of a level, for figures that repair after placement moves
+last_def = $(firstword $(wildcard $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.def $(BUILD)/$(1)/5_route.def) $(BUILD)/$(1)/3_place.def)
+
+include tools/equivalence.mk
+
+CI_STEPS := model sram $(if $(wildcard tests/run_datapath.sh),datapath) floorplan-cases \
+  bench-engine bench-top flow flow-results layout-engine layout-top early-engine early-top equivalence floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# Every step runs, whatever failed before it, so that one landing shows all that is broken.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1 < /dev/null; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$result $$step, $$(( $$(date +%s) - start )) s"; \
+	  if [ $$result = FAIL ]; then tail -n 20 $(CI_DIR)/$$step.log | sed 's/^/    /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# model and unit tests
+ci-model:
+	python3 model/test_model.py
+
+ci-sram:
+	tests/run_sram.sh
+
+ci-datapath:
+	tests/run_datapath.sh
+
+ci-floorplan-cases:
+	tests/run_floorplan.sh
+
+# bench and mutants on the RTL, at each level
+ci-bench-engine:
+	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --only lock,design,bench,mutants
+
+ci-bench-top:
+	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --only lock,design,bench,mutants
+
+# flow at full size, as far as it goes
+ci-flow:
+	$(MAKE) --no-print-directory flow
+
+ci-flow-results:
+	python3 scripts/check_flow.py --pending signoff/pending --level hse_engine=$(BUILD)/hse_engine \
+	  --level kimberley_hse=$(BUILD)/kimberley_hse
+
+# legal placement, macros and supply connections of each final layout
+ci-layout-engine:
+	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --only placement,grid,macros
+
+ci-layout-top:
+	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --only placement,grid,macros
+
+# constraints and taps on each placed level
+ci-early-engine:
+	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --early $(CI_ENGINE_DEF)
+
+ci-early-top:
+	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --early $(CI_TOP_DEF)
+
+# the last netlist of the flow against the RTL
+ci-equivalence:
+	$(MAKE) --no-print-directory -k equivalence
+
+# floorplan and scan targets
+ci-floorplan:
+	python3 scripts/check_floorplan.py --pending signoff/pending --engine-def $(CI_ENGINE_DEF) --top-def $(CI_TOP_DEF) \
+	  --engine-last-def $(call last_def,hse_engine) --top-last-def $(call last_def,kimberley_hse) \
+	  --engine-config flow/hse_engine/config.mk --top-config flow/kimberley_hse/config.mk \
+	  --lef $(CI_LEF_DIR)/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(CI_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(CI_LEF_DIR)/fakeram_256x64.lef --lef $(CI_ENGINE_LEF)
