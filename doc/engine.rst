@@ -29,8 +29,8 @@ Ports
      - a record arrives
    * - ``rec_data``
      - in
-     - 256
-     - the record
+     - 158
+     - bits 157:0 of the record; the reserved bits above are not carried
    * - ``rec_age``
      - in
      - 4

@@ -15,7 +15,7 @@ module hse_dist #(
   input  logic [255:0]              mi_data,
 
   output logic [ENGINES-1:0]        rec_valid,
-  output logic [ENGINES-1:0][255:0] rec_data,
+  output logic [ENGINES-1:0][157:0] rec_data,
   output logic [ENGINES-1:0][3:0]   rec_age,
   input  logic [ENGINES-1:0]        rec_credit,
   output logic [ENGINES-1:0]        cfg_seg_enable,
@@ -46,12 +46,12 @@ module hse_dist #(
   // ingress and skid entries
   logic         head_valid;
   logic [5:0]   head_tile;
-  logic [255:0] head_data;
+  logic [157:0] head_data;
   logic [3:0]   head_age;
   logic         head_counted;
   logic         skid_valid;
   logic [5:0]   skid_tile;
-  logic [255:0] skid_data;
+  logic [157:0] skid_data;
   logic [3:0]   skid_age;
 
   // engine state
@@ -69,7 +69,7 @@ module hse_dist #(
   logic [2:0]         dist_index;
   logic               dist_start;
   logic               dist_end;
-  logic [255:0]       dist_data;
+  logic [157:0]       dist_data;
   logic [3:0]         dist_age;
 
   // tile lookup
@@ -117,14 +117,14 @@ module hse_dist #(
   always_ff @(posedge clk) begin
     if (head_load) begin
       head_tile <= skid_valid ? skid_tile : mi_tile;
-      head_data <= skid_valid ? skid_data : mi_data;
+      head_data <= skid_valid ? skid_data : mi_data[157:0];
       head_age <= skid_valid ? age_step(skid_age) : 4'd0;
     end else begin
       head_age <= age_step(head_age);
     end
     if (!skid_valid) begin
       skid_tile <= mi_tile;
-      skid_data <= mi_data;
+      skid_data <= mi_data[157:0];
     end
     skid_age <= skid_valid ? age_step(skid_age) : 4'd0;
   end
@@ -213,7 +213,7 @@ module hse_dist #(
   // engine edge registers
   for (genvar e = 0; e < ENGINES; e++) begin : engine_edge
     logic         edge_rec_valid;
-    logic [255:0] edge_rec_data;
+    logic [157:0] edge_rec_data;
     logic [3:0]   edge_rec_age;
     logic         edge_rec_credit;
     logic         edge_cfg_seg_enable;

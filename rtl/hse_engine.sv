@@ -4,7 +4,7 @@ module hse_engine (
 
   input  logic         rec_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [255:0] rec_data,
+  input  logic [157:0] rec_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]   rec_age,
   output logic         rec_credit,
@@ -135,7 +135,7 @@ module hse_engine (
     .clk             (clk),
     .rst_n           (reset_n),
     .rec_valid       (rec_valid),
-    .rec_data        (rec_data[157:0]),
+    .rec_data        (rec_data),
     .rec_age         (rec_age),
     .rec_credit      (rec_credit),
     .cfg_seg_enable  (seg_enable),

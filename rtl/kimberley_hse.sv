@@ -115,7 +115,7 @@ module kimberley_hse #(
 
   // distributor
   logic [ENGINES-1:0]        rec_valid;
-  logic [ENGINES-1:0][255:0] rec_data;
+  logic [ENGINES-1:0][157:0] rec_data;
   logic [ENGINES-1:0][3:0]   rec_age;
   logic [ENGINES-1:0]        rec_credit;
   logic [ENGINES-1:0]        cfg_seg_enable;

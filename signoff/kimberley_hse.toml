@@ -46,6 +46,25 @@ reason = "every CDF burst is 16 beats of 16 bytes, INCR, starting on a 256-byte 
 
 [[allow]]
 what = "unread_input"
+names = [
+  "mi_data[158]", "mi_data[159]", "mi_data[160]", "mi_data[161]", "mi_data[162]", "mi_data[163]", "mi_data[164]", "mi_data[165]",
+  "mi_data[166]", "mi_data[167]", "mi_data[168]", "mi_data[169]", "mi_data[170]", "mi_data[171]", "mi_data[172]", "mi_data[173]",
+  "mi_data[174]", "mi_data[175]", "mi_data[176]", "mi_data[177]", "mi_data[178]", "mi_data[179]", "mi_data[180]", "mi_data[181]",
+  "mi_data[182]", "mi_data[183]", "mi_data[184]", "mi_data[185]", "mi_data[186]", "mi_data[187]", "mi_data[188]", "mi_data[189]",
+  "mi_data[190]", "mi_data[191]", "mi_data[192]", "mi_data[193]", "mi_data[194]", "mi_data[195]", "mi_data[196]", "mi_data[197]",
+  "mi_data[198]", "mi_data[199]", "mi_data[200]", "mi_data[201]", "mi_data[202]", "mi_data[203]", "mi_data[204]", "mi_data[205]",
+  "mi_data[206]", "mi_data[207]", "mi_data[208]", "mi_data[209]", "mi_data[210]", "mi_data[211]", "mi_data[212]", "mi_data[213]",
+  "mi_data[214]", "mi_data[215]", "mi_data[216]", "mi_data[217]", "mi_data[218]", "mi_data[219]", "mi_data[220]", "mi_data[221]",
+  "mi_data[222]", "mi_data[223]", "mi_data[224]", "mi_data[225]", "mi_data[226]", "mi_data[227]", "mi_data[228]", "mi_data[229]",
+  "mi_data[230]", "mi_data[231]", "mi_data[232]", "mi_data[233]", "mi_data[234]", "mi_data[235]", "mi_data[236]", "mi_data[237]",
+  "mi_data[238]", "mi_data[239]", "mi_data[240]", "mi_data[241]", "mi_data[242]", "mi_data[243]", "mi_data[244]", "mi_data[245]",
+  "mi_data[246]", "mi_data[247]", "mi_data[248]", "mi_data[249]", "mi_data[250]", "mi_data[251]", "mi_data[252]", "mi_data[253]",
+  "mi_data[254]", "mi_data[255]",
+]
+reason = "record bits 255:158 are reserved in every kind of record and are ignored, so the ingress does not carry them"
+
+[[allow]]
+what = "unread_input"
 names = ["cdf_rid", "cdf_bid"]
 reason = "loads are served one at a time and saves one at a time, so read data and write responses are matched by order and their IDs are not read"
 
