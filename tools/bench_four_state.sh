@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tools/poppy_bench.sh [all | xcheck | PLUSARGS]
+# usage: tools/bench_four_state.sh [all | xcheck | PLUSARGS]
 # all: every run that design.json lists, then xcheck; xcheck: the short four-state run alone
 set -u
 
