@@ -14,6 +14,7 @@ coded block on four tile engines at 1.1 GHz, on ASAP7.
    engine
    memory_map
    constraints
+   checks
    model
    integration
    design_review

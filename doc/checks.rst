@@ -1,0 +1,354 @@
+Checks beside sign-off
+======================
+
+The sign-off command times each level alone, with the engine seen from the top
+through its timing view, and it neither shifts the scan chains nor charges the
+memories with their specified power. The project's own checks cover that
+ground. They read the final results of both levels that the flow leaves in
+``build/`` and change nothing there. Their reports go to ``build/own/``
+(``OWN_DIR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+     - time
+   * - ``make own-scan-engine``
+     - shift through the engine's four chains
+     - 35 s
+   * - ``make own-scan-top``
+     - shift through the top's 22 chains, the engines' netlists included
+     - 95 s
+   * - ``make own-flat``
+     - flat timing of both levels in four sessions
+     - 25 s
+   * - ``make own-clocks``
+     - insertion delay and skew of each level at SS and FF
+     - 15 s
+   * - ``make own-ir-engine``, ``make own-ir-top``
+     - static drop with the memories at their specified power
+     - 5 s each
+   * - ``make own-cases``
+     - every check against inputs that it must fail on
+     - 90 s
+   * - ``make own-checks``
+     - all of the above in turn, each whatever failed before it
+     - 4.5 min
+
+Each check fails on a missing input, a line of an input or of a tool's output
+that it cannot parse, a tool that exits with an error, and a session that runs
+longer than ``OWN_TIMEOUT`` (600 s). Sessions use at most ``OWN_THREADS`` (4)
+threads. A check prints one verdict line for each of its keys. A key that
+``signoff/pending`` lists is reported as ``OPEN`` with the listed figure, and a
+listed key that passes fails, so that its row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - passes when
+   * - ``scan_shift_engine``, ``scan_shift_top``
+     - every bit at every scan output is the predicted one
+   * - ``flat_setup``, ``flat_hold``
+     - no negative slack in any mode or corner
+   * - ``flat_clocked``
+     - every register has a clock in every session
+   * - ``flat_boundary_skew``
+     - every register pair across an engine port is clocked within 30 ps
+   * - ``clock_tree_engine``, ``clock_tree_top``
+     - every register has a clock and each level has flops
+   * - ``ir_engine``, ``ir_top``
+     - the worst drop is within the level's ``ir_drop_pct``
+
+Scan shift
+----------
+
+The final netlists (``6_final.v``) are simulated in Verilator, the top together
+with the engine's netlist. The cells are modelled from the functions in the
+kit's slow-corner Liberty files, which Yosys turns into Verilog at run time. The
+Liberty files describe the integrated clock gates by a state table that this
+translation leaves out, so the script writes a latch model of each gate itself.
+The memories take the project's own model, ``sim/fakeram_256x64.sv``.
+
+With ``scan_en`` at 1 and both clocks running together, each chain receives its
+own random stream at ``scan_in`` for 2L + 64 cycles, where L is the longest
+chain, and ``scan_out`` is sampled before every rising edge. The flops start
+from a random state, so the first L cycles of a chain are not compared, and
+every later bit is. The predicted stream is the input delayed by the chain's
+length and inverted once for each flop whose only output is ``QN``. Every
+ASAP7 scan flop (``SDFH``) is such a flop, so a chain of odd length inverts.
+Lengths and flops come from the flow's chain reports (``scan_chains.rpt`` of
+each level). Bits 4i to 4i+3 of the top's scan ports are the chains of engine
+i, with the engine's chain lengths, because no top flop lies between the top's
+scan ports and the engine's. The copies are alike, so the shift cannot tell
+which copy serves which bits. A chain that misses is reported with its first
+wrong cycle and with the length and polarity that its stream does match, if
+any.
+
+.. list-table:: Latest figures
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops a chain
+     - bits compared a chain
+     - result
+   * - ``hse_engine``
+     - 4
+     - 957
+     - 1,021
+     - pass
+   * - ``kimberley_hse``, through the engines
+     - 16
+     - 957
+     - 2,083
+     - pass
+   * - ``kimberley_hse``, ``clk``
+     - 5
+     - 1,487, 1,488, 1,487, 1,488, 1,488
+     - 1,552 or 1,553
+     - pass
+   * - ``kimberley_hse``, ``ring_clk``
+     - 1
+     - 147
+     - 2,893
+     - pass
+
+Flat timing
+-----------
+
+One session of the layout tool reads both final netlists, the top's parasitics,
+and the engine's parasitics once for each copy (``read_spef -path``). It then
+reads the top's constraints in the session's mode, with the clock tree taken as
+built and every clock propagated. The engine's constraints derate the memory's
+typical-only view by 10%, and the top's constraints do not name the memories,
+so the session applies that derate as well. There is a session for each of
+``func`` and ``shift`` at SS and at FF, with the corner's libraries of all three
+threshold voltages and the memory's typical view. ASAP7 has one set of
+extraction rules, so both corners take the same parasitics.
+
+Each session writes the ten worst setup and hold paths of every path group with
+their clock paths expanded (``setup.rpt``, ``hold.rpt``). It then pairs the
+registers across every port of every engine copy except its clock. The top's
+registers in the port's fan-in or fan-out are paired with the engine's
+registers on the other side, and the rising-edge clock arrival of each,
+midway between early and late, is compared. Every pair is listed in
+``boundary.tsv``. The limit of 30 ps is that of Specification, Timing.
+
+.. list-table:: Latest figures
+   :header-rows: 1
+
+   * - session
+     - worst setup (ps)
+     - worst hold (ps)
+     - worst pair skew (ps)
+     - pairs over 30 ps
+   * - ``func``, SS
+     - +23.8
+     - +19.7
+     - +52.4
+     - 1,168 of 3,036
+   * - ``func``, FF
+     - +201.0
+     - +5.6
+     - +34.8
+     - 108 of 3,036
+   * - ``shift``, SS
+     - +730.0
+     - +19.7
+     - +52.4
+     - 1,168 of 3,036
+   * - ``shift``, FF
+     - +824.9
+     - +5.6
+     - +34.8
+     - 108 of 3,036
+
+All 22,921 registers, the 24 memories among them, are clocked in every
+session. The worst setup path runs from a CDF bank's read data to a register of
+``fl`` in engine 0. The worst hold path is a scan link from the distributor's
+record register to the CDF port manager's save register beside engine 3. The boundary skew fails. The top's ``clk`` flops
+are clocked 356 ps after the clock edge on average at SS, while the engines'
+flops are clocked 320 to 345 ps after it (the engine's pin at 122 to 146 ps and
+198 ps of the engine's own tree), so the top's registers that face an engine
+are late by up to 52 ps. The worst pairs are the save data of engine 1.
+
+Clock trees
+-----------
+
+The clock tree check reads the same inputs as flat timing, in ``func`` at SS and
+at FF. For every register it takes the rising-edge clock arrival, midway between
+early and late, less the arrival at its level's clock root. The root is the
+clock port for the top's own registers and the copy's ``clk`` pin for an
+engine's. Skew is the spread of these insertion delays over the flops of a copy
+or of the top. The memories' clock pins hang on the register tree and are
+reported on their own line. The specification sets no limit on these figures
+beyond the port-register skew of flat timing and of the sign-off command, so
+the check fails only where a register has no clock or a level has no flop.
+
+.. list-table:: Latest figures (insertion delay in ps, mean and range, and skew in ps)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - sinks
+     - SS
+     - FF
+   * - ``hse_engine``, each copy
+     - ``clk``
+     - 3,828 flops
+     - 198 (192 to 207), 14.4
+     - 107 (102 to 113), 10.7
+   * - ``hse_engine``, each copy
+     - ``clk``
+     - 6 memories
+     - 220 (214 to 227), 13.0
+     - 117 (115 to 124), 8.1
+   * - ``kimberley_hse``
+     - ``clk``
+     - 7,438 flops
+     - 356 (343 to 369), 25.8
+     - 190 (179 to 202), 22.8
+   * - ``kimberley_hse``
+     - ``ring_clk``
+     - 147 flops
+     - 79 (74 to 93), 19.0
+     - 41 (37 to 49), 12.2
+
+The engines' ``clk`` pins are reached 122 to 146 ps after the clock edge at SS,
+and 62 to 86 ps at FF.
+
+IR drop
+-------
+
+One session a level reads the final DEF and parasitics, the typical-corner
+libraries, the level's own constraints in ``func`` and the flow's own
+wire resistances (``flow/scripts/wire_rc.tcl``). Each memory is given its
+specified power, 2 mW for a CDF bank and 1 mW for any other (Requirements, item
+3). The standard cells take the sign-off command's own power of each instance
+(``build/signoff/LEVEL/power/instances.tsv``) where that table matches the
+layout instance by instance. Otherwise the inputs toggle at 0.1 of the clock
+rate, the timer's default, and the timer carries the activity through the
+logic. The report states which was used, and a vectorless figure is an
+estimate. At the top each engine copy draws the total of the engine's own
+session, its cells and 10 mW of memories.
+
+The engine is fed at its own supply pins on M7. The top is fed at the bump sites
+that ``signoff/kimberley_hse.toml`` lists under ``[power]``, each a 1.6 um square
+on its M9 strap. The drop of a net is its worst instance pin, as a share of the
+0.7 V supply, and the limit is the level's ``ir_drop_pct`` in
+``signoff/LEVEL.limits.toml`` (0.5% for the engine and 2.5% for the top). The
+sign-off command's own figure, which charges each memory with its Liberty power,
+is printed beside it, with a note where that run saw another layout. Given the
+command's own power table and the engines at 0 W, the top's session gives the
+command's VDD drop exactly (2.15 mV, 0.31%) and its VSS drop within 0.16 mV.
+
+.. list-table:: Latest figures
+   :header-rows: 1
+
+   * - level
+     - power (mW)
+     - cell power
+     - worst drop
+     - limit
+     - result
+   * - ``hse_engine``
+     - 29.1 (cells 19.1, memories 10.0)
+     - vectorless estimate
+     - 1.114% (7.80 mV, VDD)
+     - 0.5%
+     - fail
+   * - ``kimberley_hse``
+     - 138.1 (cells 21.7, four engines 116.4)
+     - vectorless estimate
+     - 0.864% (6.05 mV, VSS)
+     - 2.5%
+     - pass
+
+Neither level had a power table of the command that matched its layout, so
+both figures are vectorless estimates. For the top's cells the estimate is 2.9
+times the 7.54 mW that the command measured over the sustained workload on the
+previous top layout, so the engine's failure may well be an artifact of the
+estimate. The engine's figure becomes a measured one once the command's power
+check has run on the engine's current layout. The command's own drop at the top
+was 0.307%, on the previous layout and with no engine current.
+
+SLVT share
+----------
+
+The floorplan check (``scripts/check_floorplan.py``, key ``slvt``) already counts
+the SLVT cells over every level, the engine's times the number of copies plus
+the top's, against the limit of 25%, in CI. It is not repeated here.
+
+Failure cases
+-------------
+
+``tests/cases/own/`` holds small inputs of the project's own on which each check
+must fail, and ``tests/run_own_checks.sh`` (``make own-cases``) runs them. A case
+folder holds the files that differ from its base case and the verdict line that
+it must produce. The base cases of the scan and flat checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - case
+     - fails on
+   * - scan shift
+     - ``broken_chain``
+     - a flop's scan input taken from the chain's input, a wrong bit
+   * - scan shift
+     - ``wrong_length``
+     - a chain report one flop longer than the chain, a wrong bit
+   * - scan shift
+     - ``unparsed_report``
+     - a chain report line that it cannot parse
+   * - scan shift
+     - ``missing_netlist``
+     - a missing netlist
+   * - scan shift
+     - ``timeout``
+     - a time limit of 1 s
+   * - flat timing
+     - ``skewed``
+     - an engine clock delayed by six buffers, skew of 135 ps
+   * - flat timing
+     - ``negative_slack``
+     - a 20 ps clock period
+   * - flat timing
+     - ``unclocked``
+     - a register whose clock pin is tied low
+   * - flat timing
+     - ``missing_spef``
+     - missing parasitics
+   * - flat timing
+     - ``timeout``
+     - a session stopped after 0.05 s
+   * - clock trees
+     - ``unclocked``
+     - a register whose clock pin is tied low
+   * - IR drop
+     - ``missing_def``
+     - a missing layout
+   * - IR drop
+     - ``unparsed_table``
+     - a power table line that it cannot parse
+   * - IR drop
+     - ``unmatched_memory``
+     - a memory that no specified power names
+   * - figures
+     - ``flat_unparsed``, ``clocks_unparsed``, ``ir_unparsed``
+     - a line of a session's output that it cannot parse
+   * - figures
+     - ``ir_missing_csv``
+     - a missing voltage file
+   * - figures
+     - ``ir_over``
+     - a drop of 1.571% against the engine's 0.5%
+
+All 22 cases gave their expected verdict in the latest run.
+
+The latest figures on this page come from the flow run that first built the
+engine with its 158-bit record port, both levels routed to their final
+results.

@@ -1,0 +1,133 @@
+OWN_DIR ?= $(BUILD)/own
+OWN_THREADS ?= 4
+OWN_TIMEOUT ?= 600
+OWN_SIGNOFF_DIR ?= $(BUILD)/signoff
+OWN_PENDING ?= signoff/pending
+
+own_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
+own_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+own_chains = $(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
+
+OWN_MEMORIES := fakeram_256x64
+OWN_ENGINE_VIEWS := $(BUILD)/$(ENGINE)/views
+OWN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(OWN_MEMORIES),$(MACRO_LEF.$(memory)))
+OWN_MEMORY_LIBS = $(foreach memory,$(OWN_MEMORIES),$(MACRO_LIB.$(memory)))
+
+# Requirements, item 3: 2 mW for each CDF bank and 1 mW for every other memory, matched in this order
+OWN_MEMORY_POWER := *u_cdf.g_bank* 0.002 * 0.001
+# inputs toggle once in ten cycles where the sign-off command has no power table of the layout
+OWN_ACTIVITY := 0.1
+# the width of the M9 straps that the chip's bumps land on
+OWN_SOURCE_UM := 1.6
+# supplies of the typical corner, at which the sign-off command also takes the drop
+OWN_SUPPLIES := VDD 0.7 VSS 0
+
+# the layout tool on at most OWN_THREADS threads, stopped after OWN_TIMEOUT seconds
+own_layout = timeout $(OWN_TIMEOUT) $(call layout_script,$(1),$(2))
+
+OWN_TARGETS := own-checks own-scan own-scan-engine own-scan-top own-flat own-clocks own-ir own-ir-engine \
+  own-ir-engine-session own-ir-top own-cases
+.PHONY: $(OWN_TARGETS)
+$(OWN_TARGETS): \
+  override NUM_CORES = $(OWN_THREADS)
+
+OWN_STEPS := scan-engine scan-top flat clocks ir-engine ir-top cases
+
+# Every check runs, whatever failed before it.
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@passed=0; failed=0; \
+	for step in $(OWN_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory own-$$step > $(OWN_DIR)/$$step.log 2>&1 < /dev/null; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$result $$step, $$(( $$(date +%s) - start )) s"; \
+	  if grep -q "^\(PASS\|FAIL\|OPEN\) [a-z_]*:" $(OWN_DIR)/$$step.log; then \
+	    grep -h "^\(PASS\|FAIL\|OPEN\) [a-z_]*:" $(OWN_DIR)/$$step.log | cut -c1-300 | sed 's/^/    /'; \
+	  elif [ $$result = FAIL ]; then \
+	    tail -n 5 $(OWN_DIR)/$$step.log | sed 's/^/    | /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# scan shift through every chain of the final netlists
+own-scan: own-scan-engine own-scan-top
+
+own-scan-engine:
+	python3 scripts/own/scan_shift.py --name engine --top $(ENGINE) \
+	  --netlist $(call own_results,$(ENGINE))/6_final.v --chains $(call own_chains,$(ENGINE)) \
+	  $(addprefix --liberty ,$(call own_libs,SS)) $(addprefix --model ,sim/fakeram_256x64.sv) \
+	  --work $(OWN_DIR)/scan/engine --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --pending $(OWN_PENDING)
+
+own-scan-top:
+	python3 scripts/own/scan_shift.py --name top --top $(TOP) \
+	  --netlist $(call own_results,$(TOP))/6_final.v --netlist $(call own_results,$(ENGINE))/6_final.v \
+	  --chains $(call own_chains,$(TOP)) --block $(ENGINE) --block-chains $(call own_chains,$(ENGINE)) \
+	  $(addprefix --liberty ,$(call own_libs,SS)) $(addprefix --model ,sim/fakeram_256x64.sv) \
+	  --work $(OWN_DIR)/scan/top --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --pending $(OWN_PENDING)
+
+# both levels' final netlists and parasitics in one session for each mode and corner
+own_flat_session = OWN_LIBS="$(call own_libs,$(3)) $(OWN_MEMORY_LIBS)" \
+  OWN_NETLISTS="$(call own_results,$(ENGINE))/6_final.v $(call own_results,$(TOP))/6_final.v" \
+  OWN_TOP=$(TOP) OWN_BLOCK=$(ENGINE) OWN_BLOCK_CLOCKS=clk OWN_MEMORIES="$(OWN_MEMORIES)" \
+  OWN_TOP_SPEF=$(call own_results,$(TOP))/6_final.spef OWN_BLOCK_SPEF=$(call own_results,$(ENGINE))/6_final.spef \
+  OWN_SDC=constraints/$(TOP).sdc OWN_MODE=$(2) OWN_OUT=$(OWN_DIR)/$(1)/$(2)_$(3) \
+  $(call own_layout,scripts/own/$(1).tcl,$(OWN_DIR)/$(1)/$(2)_$(3).log)
+
+own-flat:
+	@rm -rf $(OWN_DIR)/flat_timing && mkdir -p $(OWN_DIR)/flat_timing
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call own_flat_session,flat_timing,$(mode),$(corner))$(newline)))
+	python3 scripts/own/results.py --pending $(OWN_PENDING) --report $(OWN_DIR)/flat_timing/report.txt flat \
+	  $(foreach mode,func shift,$(foreach corner,SS FF,--session $(mode)_$(corner)=$(OWN_DIR)/flat_timing/$(mode)_$(corner)))
+
+own-clocks:
+	@rm -rf $(OWN_DIR)/clock_tree && mkdir -p $(OWN_DIR)/clock_tree
+	$(foreach corner,SS FF,$(call own_flat_session,clock_tree,func,$(corner))$(newline))
+	python3 scripts/own/results.py --pending $(OWN_PENDING) --report $(OWN_DIR)/clock_tree/report.txt clocks \
+	  --top $(TOP) --block $(ENGINE) $(foreach corner,SS FF,--session $(corner)=$(OWN_DIR)/clock_tree/func_$(corner))
+
+# static IR drop of each level at the typical corner, the memories at their specified power
+own_ir_session = PLATFORM_DIR=$(PLATFORM_DIR) OWN_LEFS="$(OWN_LEFS) $(2)" \
+  OWN_DEF=$(call own_results,$(1))/6_final.def OWN_SPEF=$(call own_results,$(1))/6_final.spef \
+  OWN_LIBS="$(call own_libs,TT) $(OWN_MEMORY_LIBS) $(3)" OWN_RC=flow/scripts/wire_rc.tcl \
+  OWN_SDC=constraints/$(1).sdc OWN_MODE=func OWN_MEMORIES="$(OWN_MEMORIES)" OWN_MEMORY_POWER="$(OWN_MEMORY_POWER)" \
+  OWN_BLOCK_POWER="$(4)" OWN_CELL_POWER=$(OWN_SIGNOFF_DIR)/$(1)/power/instances.tsv OWN_ACTIVITY=$(OWN_ACTIVITY) \
+  OWN_SUPPLIES="$(OWN_SUPPLIES)" OWN_SOURCES="$(5)" OWN_OUT=$(OWN_DIR)/ir/$(1) \
+  $(call own_layout,scripts/own/ir_drop.tcl,$(OWN_DIR)/ir/$(1).log)
+own_ir_judge = python3 scripts/own/results.py --pending $(OWN_PENDING) --report $(OWN_DIR)/ir/$(1).report.txt ir \
+  --name $(2) --folder $(OWN_DIR)/ir/$(1) --limits signoff/$(1).limits.toml \
+  --command-report $(OWN_SIGNOFF_DIR)/$(1)/report.json --def-file $(call own_results,$(1))/6_final.def \
+  --layout-key $(call own_results,$(1))/6_final.def
+
+own-ir: own-ir-engine own-ir-top
+
+# The engine is fed at its own supply pins.
+own-ir-engine-session:
+	@rm -rf $(OWN_DIR)/ir/$(ENGINE) && mkdir -p $(OWN_DIR)/ir/$(ENGINE)
+	$(call own_ir_session,$(ENGINE))
+
+own-ir-engine: own-ir-engine-session
+	$(call own_ir_judge,$(ENGINE),engine)
+
+# The top is fed at the bump sites of its sign-off configuration, and each engine draws the power of the engine's
+# own session.
+own-ir-top: own-ir-engine-session
+	@rm -rf $(OWN_DIR)/ir/$(TOP) && mkdir -p $(OWN_DIR)/ir/$(TOP)
+	python3 scripts/own/sources.py --config signoff/$(TOP).toml --size $(OWN_SOURCE_UM) --supplies "$(OWN_SUPPLIES)" \
+	  --out $(OWN_DIR)/ir/$(TOP)
+	$(call own_ir_session,$(TOP),$(OWN_ENGINE_VIEWS)/$(ENGINE).lef,$(OWN_ENGINE_VIEWS)/$(ENGINE)_tt.lib,\
+	  $(ENGINE) $$(awk '$$1 == "total_power_w" { print $$2 }' $(OWN_DIR)/ir/$(ENGINE)/figures.txt),\
+	  VDD $(OWN_DIR)/ir/$(TOP)/VDD.vsrc VSS $(OWN_DIR)/ir/$(TOP)/VSS.vsrc)
+	$(call own_ir_judge,$(TOP),top)
+
+# each check against inputs that it must fail on
+own-cases:
+	OWN_LAYOUT="$(LAYOUT_EXE) -no_init -no_splash -threads $(OWN_THREADS) -exit" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  tests/run_own_checks.sh
