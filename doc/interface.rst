@@ -175,7 +175,11 @@ freed, queued records and coded bytes are lost, and the counters are cleared.
 Outstanding AXI4 transactions and the stream's packet are abandoned, since the
 neighbours reset their side with the same signal. The core's copy of the
 configuration becomes invalid, and ``mi_ready`` stays low until a commit from
-the ring arrives. The ring's registers and its traffic are not disturbed.
+the ring arrives. The ring's registers and its traffic are not disturbed. A
+command that is in progress when ``rst_n`` is asserted is acknowledged to the
+ring without effect, and so is a command request that is already high when the
+core leaves reset, since at power-up it may be a random state of the ring's
+flops. Software reads ``STATE`` bit 0 and commits again.
 
 ``ring_rst_n`` alone returns the ring's registers to their reset values and drops
 a ring packet in progress. The core goes on coding with its last committed

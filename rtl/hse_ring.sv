@@ -228,19 +228,32 @@ module hse_ring #(
   );
 
   // commands in the core
+  logic       command_take;
+  logic       command_armed;
   logic       command_go;
   logic       snap_request;
   logic       clear_request;
   logic [1:0] snap_delay;
   logic [1:0] clear_delay;
 
-  assign command_go = command_req_core && !command_ack && rst_n;
+  // a request already high when the core leaves reset may be a power-up value of the ring's
+  // flop, so it is acknowledged without acting until the request has been seen low once
+  assign command_take = command_req_core && !command_ack && rst_n;
+  assign command_go = command_take && command_armed;
   assign snap_request = command_go && command_bits_core[1];
   assign clear_request = command_go && command_bits_core[2];
 
   // the acknowledges have no reset, so a core reset in mid-handshake keeps both sides in step
   always_ff @(posedge clk) begin
-    command_ack <= command_go || (command_ack && command_req_core);
+    command_ack <= command_take || (command_ack && command_req_core);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_armed <= 1'b0;
+    end else if (!command_req_core) begin
+      command_armed <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
