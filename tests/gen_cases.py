@@ -487,6 +487,106 @@ def case_segintra(summary):
     write_case("segintra", cfg, stream, memory, summary)
 
 
+def case_intra(summary):
+    rng = random.Random(111)
+    cfg = INTRA_SEG
+    memory = {}
+    fill_sets(rng, memory, range(4))
+
+    # one tile an engine, each wider than one superblock and more than one row high, so every
+    # engine reads its above context back from the line buffer, and each saves over its own set
+    sizes = [(3, 2), (2, 3), (4, 2), (5, 2)]
+    tiles = []
+    for tag, (width, height) in zip((9, 22, 40, 63), sizes):
+        blocks = []
+        for _ in range(width * height):
+            blocks += tile_blocks(rng, cfg, 1, rng.choice((SPLIT_MORE, model.PARTITION_ANY)))
+        index = len(tiles)
+        tiles.append(Tile(tag, set_address(index), set_address(index), width, blocks, cfg))
+
+    # four block records of each tile follow the tile starts in turn, so each engine has them
+    # all before its load is done
+    stream = [tile.start() for tile in tiles]
+    for index in range(4):
+        stream.extend((tile.tag, tile.records[index]) for tile in tiles)
+    rest = [Tile(tile.tag, tile.load, tile.save, tile.width, tile.blocks[4:], cfg) for tile in tiles]
+    proportional(rest, stream)
+    write_case("intra", cfg, stream, memory, summary)
+
+
+class CostlyCoder(model.SymbolCoder):
+    """Symbol coder that picks the least likely value it may, for the most bytes a symbol."""
+
+    def choose(self, cdf, n, value, allowed):
+        choices = list(allowed if allowed is not None else range(n))
+        return min(choices, key=lambda s: ((model.PROB_TOP if s == 0 else cdf[s - 1])
+                                           - (0 if s == n - 1 else cdf[s]), s))
+
+
+def case_burst(summary):
+    rng = random.Random(112)
+    cfg = INTRA_SEG
+    memory = {}
+
+    # slowly adapting rows and the costliest values, so that each tile codes more bytes than
+    # its engine's output buffer holds
+    tiles = []
+    for index, width in enumerate((2, 3, 1, 4)):
+        rows = model.random_rows(rng, extremes=0.5, high_counts=1.0)
+        model.store_rows(memory, set_address(index), rows)
+        coder = CostlyCoder(rows)
+        encoder = model.TileEncoder(width, rows, cfg, coder=coder)
+        while len(coder.encoder.values) < 2600:
+            for shape in model.superblock_shapes(rng, SPLIT_MORE):
+                encoder.block(model.random_block(rng, shape, cfg, {"palette": 0.0}))
+        tiles.append(Tile(12 + index, set_address(index), set_address(4 + index), width,
+                          encoder.blocks, cfg))
+
+    # every tile opens at once, then each takes its turn, so that one engine at a time fills its
+    # buffer while the stream is held
+    stream = [tile.start() for tile in tiles]
+    for tile in tiles:
+        stream.extend((tile.tag, record) for record in tile.records)
+        stream.append(tile.end())
+    write_case("burst", cfg, stream, memory, summary)
+
+
+def case_handover(summary):
+    rng = random.Random(113)
+    cfg = INTER_SEG
+    memory = {}
+    sets = iter(range(64))
+    tags = iter(range(20, 64))
+
+    def new_tile(load=None):
+        if load is None:
+            load = set_address(next(sets))
+            fill_sets(rng, memory, [load // model.SET_BYTES])
+        return Tile(next(tags), load, set_address(next(sets)), 1,
+                    tile_blocks(rng, cfg, 1, SPLIT_MORE), cfg)
+
+    def opened(tile):
+        return [tile.start()] + [(tile.tag, record) for record in tile.records]
+
+    # a tile on engine e ends, then one on engine s, and a new tile loads the set that s is
+    # saving. Engine e is freed first, since its save went first, so the new tile's load on e
+    # waits for the save of s. A second new tile then takes engine s. Every ordered pair of
+    # engines takes its turn.
+    held = [new_tile() for _ in range(4)]
+    stream = [record for tile in held for record in opened(tile)]
+    for e in range(4):
+        for s in range(4):
+            if s == e:
+                continue
+            stream += [held[e].end(), held[s].end()]
+            loading = new_tile(held[s].save)
+            fresh = new_tile()
+            stream += opened(loading) + opened(fresh)
+            held[e], held[s] = loading, fresh
+    stream += [tile.end() for tile in held]
+    write_case("handover", cfg, stream, memory, summary)
+
+
 def main():
     summary = []
     density = case_workload(summary)
@@ -499,6 +599,9 @@ def main():
     case_skip(summary)
     case_tagreuse(summary)
     case_segintra(summary)
+    case_intra(summary)
+    case_burst(summary)
+    case_handover(summary)
     print("%-10s %8s %8s %8s %8s" % ("case", "records", "symbols", "bytes", "tiles"))
     for name, records, symbols, count, packets, run in summary:
         print("%-10s %8d %8d %8d %8d" % (name, records, symbols, count, packets))
