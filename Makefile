@@ -10,7 +10,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 ENGINE := hse_engine
 TOP := kimberley_hse
 
-.PHONY: all flow clean FORCE
+.PHONY: all flow eco clean FORCE
 all: flow
 
 include tools/flow.mk
@@ -34,6 +34,7 @@ define section_sum
 endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
+eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 
 # pictures of a stage, drawn from its DEF
 define pictures
@@ -64,7 +65,7 @@ $(BUILD)/$(1)/route.sum: FORCE
 $(BUILD)/$(1)/final.sum: FORCE
 	$$(call section_sum,flow/$(1)/config.mk,finishing,$$(FINAL_INPUTS.$(1)))
 $(BUILD)/$(1)/views.sum: FORCE
-	$$(call section_sum,flow/$(1)/config.mk,views,flow/scripts/views.tcl $(3))
+	$$(call section_sum,flow/$(1)/config.mk,views,flow/scripts/views.tcl flow/scripts/edge_registers.tcl $(3))
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/floorplan.sum
 	@mkdir -p $$($(2)_RESULTS)
@@ -95,7 +96,17 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.sum
 	$$(foreach corner,SS TT FF,$$(call views,$(1),$$(corner),$(3))$$(newline))
 	touch $$@
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) views-$(2)
+# ECO on the final database, with sign-off's parasitics where a sign-off run left them. It writes a variant of its
+# own (eco in place of base), and a layout with nothing to repair comes out unchanged.
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/final.done flow/scripts/eco.tcl $$(ROUTE_INPUTS.$(1)) $$(ECO_DEPS.$(1))
+	@mkdir -p $(call eco_results,$(1))
+	cp $$($(2)_RESULTS)/6_final.sdc $(call eco_results,$(1))/6_1_fill.sdc
+	$$(call layout_flow,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE=$(CURDIR)/$$($(2)_RESULTS) ECO_PARASITICS=$(CURDIR)/$(BUILD)/signoff/$(1)/parasitics)
+	$$(call layout_flow,$(1),FLOW_VARIANT=eco do-6_report do-gds $$(ECO_FLOW_ARGS.$(1)))
+	touch $$@
+
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) views-$(2) eco-$(2)
 synth-$(2): $(BUILD)/$(1)/synth/netlist.v
 floorplan-$(2): $(BUILD)/$(1)/floorplan.done
 place-$(2): $(BUILD)/$(1)/place.done
@@ -103,6 +114,7 @@ cts-$(2): $(BUILD)/$(1)/cts.done
 route-$(2): $(BUILD)/$(1)/route.done
 final-$(2): $(BUILD)/$(1)/final.done
 views-$(2): $(BUILD)/$(1)/views.done
+eco-$(2): $(BUILD)/$(1)/eco.done
 endef
 
 define newline
@@ -129,7 +141,7 @@ FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macro
   flow/scripts/engine_grid.tcl flow/scripts/engine_pins.tcl flow/scripts/scan_swap.tcl
 PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl
 CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl
-ROUTE_INPUTS.$(ENGINE) :=
+ROUTE_INPUTS.$(ENGINE) := flow/scripts/repair_routed.tcl
 FINAL_INPUTS.$(ENGINE) :=
 $(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE).json))
 
@@ -141,13 +153,17 @@ FLOORPLAN_DEPS.$(TOP) := $(BUILD)/$(ENGINE)/views.done
 FLOORPLAN_INPUTS.$(TOP) := flow/scripts/wire_rc.tcl flow/scripts/top_macros.tcl \
   flow/scripts/top_grid.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl \
   $(addprefix $(BUILD)/$(ENGINE)/views/$(ENGINE),.lef _ss.lib _ff.lib)
-PLACE_INPUTS.$(TOP) := flow/scripts/scan_stitch.tcl
+PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/edge_registers.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl
-ROUTE_INPUTS.$(TOP) :=
+ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/repair_routed.tcl flow/scripts/engine_clocks.tcl \
+  flow/scripts/edge_registers.tcl $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock
 FINAL_INPUTS.$(TOP) := $(call results,$(ENGINE))/6_final.gds
+ECO_DEPS.$(TOP) := $(BUILD)/$(ENGINE)/eco.done
+ECO_FLOW_ARGS.$(TOP) = ADDITIONAL_GDS=$(CURDIR)/$(call eco_results,$(ENGINE))/6_final.gds
 $(eval $(call level,$(TOP),top,constraints/$(TOP).sdc,$(ENGINE),design.json))
 
 flow: views-engine views-top
+eco: eco-engine eco-top
 
 clean:
 	rm -rf $(BUILD)/$(ENGINE) $(BUILD)/$(TOP) $(BUILD)/macros.mk

@@ -134,6 +134,76 @@ estimate.
      - 0
      - 5,354
      - Tie cells
+   * - e7
+     - ``hse_engine``
+     - views
+     - +11.8
+     - 0
+     - +6.7
+     - 2
+     - 0
+     - 2,900
+     - Engine sign-off
+   * - t6
+     - ``kimberley_hse``
+     - views
+     - +19.5
+     - 0
+     - +5.6
+     - 820
+     - 0
+     - 4,991
+     - Top sign-off
+   * - t7
+     - ``kimberley_hse``
+     - views
+     - -3.4
+     - -31
+     - +7.1
+     - 1,881
+     - 0
+     - 4,965
+     - Top sign-off
+   * - e8
+     - ``hse_engine``
+     - views
+     - +18.6
+     - 0
+     - +10.0
+     - 8
+     - 0
+     - 2,912
+     - Engine grid density
+   * - t8
+     - ``kimberley_hse``
+     - views
+     - +18.6
+     - 0
+     - +8.0
+     - 1,772
+     - 0
+     - not recorded
+     - Band congestion
+   * - t9
+     - ``kimberley_hse``
+     - views
+     - +16.0
+     - 0
+     - +13.6
+     - 1,384
+     - 0
+     - not recorded
+     - Band congestion
+   * - t10
+     - ``kimberley_hse``
+     - views
+     - +50.3
+     - 0
+     - +8.2
+     - 52
+     - 0
+     - 4,503
+     - Band congestion
 
 Slack of the same runs at the earlier stages, against the target of -45 ps
 before routing:
@@ -181,6 +251,26 @@ before routing:
      - +29.6
      - +12.6
      - +30.2
+   * - e7
+     - +37.3
+     - +20.6
+     - +11.7
+   * - t6
+     - +36.6
+     - +28.4
+     - +33.7
+   * - t7
+     - +59.9
+     - +8.9
+     - +31.0
+   * - e8
+     - +39.8
+     - +8.6
+     - +15.3
+   * - t10
+     - +72.1
+     - +42.3
+     - +33.4
 
 ``make flow`` ran on four threads. It took 4 min 45 s for e4 and t3 from the
 RTL, 3 min 20 s for e5 from its clock tree and t4 from its synthesis, and
@@ -189,3 +279,9 @@ RTL, 3 min 20 s for e5 from its clock tree and t4 from its synthesis, and
 A second ``make flow`` of e6 and t5, from a fresh copy of the project with a
 plain ``build/`` folder, gave the same netlists byte for byte and the same
 figures, in 4 min 15 s.
+
+``make flow`` took 3 min 21 s for e8 and t10 from the RTL, on four threads,
+and ``make eco`` 31 s for both levels. The overflow column gives the global
+router's first route. Band congestion gives the overflow after the repairs
+that follow it, and t8 and t9 ran on the RTL before record bits 255:158 left
+the engine's ports.

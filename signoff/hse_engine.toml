@@ -1,4 +1,4 @@
-include = "signoff/hse_engine.limits.toml"
+include = ["signoff/hse_engine.limits.toml", "signoff/coverage.toml"]
 design = "designs/hse_engine.json"
 
 [files]
@@ -49,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after placement; the RTL ties scan_out low"
+
+# The context arrays are declared with bits 31:9. Synthesis names their register bits by the declared index and the
+# RTL reader by the offset from bit 0, so the bits cannot be paired by name and are matched by their logic instead.
+[[retimed]]
+registers = ["u_ctx.above", "u_ctx.left", "u_ctx.transfer"]
+reason = "the entry arrays have bits 31:9, which synthesis names by declared index and the RTL reader by offset, so their registers are paired by logic"

@@ -1,5 +1,8 @@
-include = "signoff/kimberley_hse.limits.toml"
+include = ["signoff/kimberley_hse.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
+
+# about 90,000 cells over both levels, so every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/kimberley_hse/synth/netlist.v"

@@ -54,3 +54,6 @@ export HOLD_SLACK_MARGIN = 15
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
+export ROUTED_HOLD_MARGIN = 12
+export ECO_HOLD_MARGIN = 5

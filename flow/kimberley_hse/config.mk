@@ -41,6 +41,9 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
+export ENGINE_STRIP_HEIGHT = 10
+export ENGINE_EDGE_DEPTH = 3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = $(foreach bit,0 1 2 3 4,clk $(shell expr 4 \* $(ENGINES) + $(bit))) ring_clk $(shell expr 4 \* $(ENGINES) + 5)
 
@@ -48,8 +51,18 @@ export SCAN_CHAINS = $(foreach bit,0 1 2 3 4,clk $(shell expr 4 \* $(ENGINES) + 
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
+export BAND_LAYER_ADJUSTMENT = 0.15
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
+export ROUTED_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 5
+export ENGINE_CLOCK_FILE = $(ENGINE_VIEWS)/hse_engine_ss.clock
+export ENGINE_CLOCK_GATE_CELLS = $(foreach size,2 3 4 5,$(foreach vt,R L,ICGx$(size)_ASAP7_75t_$(vt)))
+export ENGINE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export ENGINE_CLOCK_TOLERANCE = 8
+export ECO_CLOCK_TOLERANCE = 12

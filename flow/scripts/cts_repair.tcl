@@ -82,6 +82,7 @@ foreach entry $::detached_memory_clocks {
   utl::report "Clock of [$inst getName] taken beside [$best getName]"
   incr index
 }
+global_connect
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1

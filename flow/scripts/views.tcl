@@ -44,3 +44,26 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
 report_checks -path_delay min_max -format end > $stem.paths.txt
+
+# clock arrival at the port registers
+# The top balances its tree against it. It grows with the slew at the clock pin, about 7 ps for each 20 ps at the
+# slow corner, so it is written for a few slews.
+source [file join [file dirname [info script]] edge_registers.tcl]
+set registers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [regexp {^(clk|scan_)} [$bterm getName]]} {
+    continue
+  }
+  set way [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
+  lappend registers {*}[edge_registers $net $way 3]
+}
+set registers [lsort -unique $registers]
+set latencies {}
+foreach slew {0 20 40 80} {
+  set_input_transition $slew [get_ports clk]
+  lappend latencies $slew [format "%.1f" [mean_clock_arrival $registers]]
+}
+set clock_file [open $stem.clock w]
+puts $clock_file "port_register_latency $latencies"
+close $clock_file

@@ -1,0 +1,148 @@
+Engine sign-off
+===============
+
+The engine's layout from run e7 was judged four times by the sign-off command,
+with every check in both modes (``func`` and ``shift``) at the SS, TT and FF
+corners. The last run, e7-s4, ends in SIGNOFF PASS with 27 checks passed. The
+others are not applicable: nothing is frozen, no view is committed, the kit
+has no antenna rules, the engine has no hardened block, goal or planted fault
+of its own, and a recording run writes its figures instead of comparing them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - failed
+     - open
+     - wall time
+   * - e7-s1
+     - FAIL
+     - ``rtl``, ``gatesim``, ``coverage``, ``power``, ``ir``, ``record``
+     - ``mutants``
+     - 12 min 25 s
+   * - e7-s2
+     - FAIL
+     - ``gatesim``, ``mutants``, ``record``
+     -
+     - 11 min 32 s
+   * - e7-s3
+     - OPEN
+     -
+     - ``gatesim``
+     - 10 min 2 s
+   * - e7-s4
+     - PASS
+     -
+     -
+     - 7 min 27 s
+
+Register pairing
+----------------
+
+Run e7-s1 could not pair a sixth of the registers with the RTL:
+
+.. code-block:: text
+
+   fail registers: 649 of 3859 registers' next states differ from the RTL: u_ctx.above[0][10],
+        u_ctx.above[0][11], u_ctx.above[0][12], u_ctx.above[0][13], u_ctx.above[0][14] and 644 more
+   fail macros: 40 of 450 macro inputs differ from the RTL: u_ctx.u_line.u_macro/wd_in[18], ...
+   note: 440 registers of the final netlist have no partner: u_ctx.above[0][23], ...
+
+The ``above``, ``left`` and ``transfer`` arrays of ``hse_ctx`` are declared with
+bits 31:9. Synthesis names each register bit by its declared index (9 to 31),
+and the check's RTL reader by its offset from bit 0 (0 to 22). Bits 9 to 22 were
+therefore paired with the wrong partners, bits 23 to 31 had none, and the
+sequencer's context registers and the line buffer's write data, which read
+these arrays, differed in turn. The equivalence check of the same netlist
+against the RTL passed, and the gate-level runs gave the model's bitstreams.
+
+The three arrays are now listed under ``[[retimed]]`` in the engine's
+configuration, so that the check pairs their bits by their logic. Runs e7-s2
+to e7-s4 proved all 3,828 registers and 450 memory inputs equal to the RTL, none
+of them by random runs.
+
+Testbench changes
+-----------------
+
+In run e7-s1, ``gatesim``, ``coverage``, ``power`` and ``ir`` failed on a check that
+was added to the testbench while the run was in progress (``largest latency
+660, but a record waited at least 698 cycles``). The ``bench`` check had been
+built before it and passed. The testbench changed again before run e7-s2, and
+from then on every run passed on the RTL and on both netlists, except the one
+below. Because the workload changed, the power of e7-s2 (21.55 mW) and e7-s3
+(20.87 mW) differ by 3%.
+
+The mutant score of e7-s2 was 26 of 30 (86.7%) and 19 of 20 in control logic,
+so the pending row for the engine's mutants was removed.
+
+Power-on of the ring handshake
+------------------------------
+
+.. code-block:: text
+
+   fail synth/test=ring: fails from seed1: BENCH FAIL, after: ERROR: cycle 69: mi_ready rose
+        before a commit followed the core reset
+   fail final/test=ring: fails from seed1: (the same)
+
+The run starts from random register values. The ring's request flop
+``u_ring.command_req`` starts high. The testbench releases ``rst_n`` after eight
+core cycles, but ``ring_rst_n`` acts only on the first ``ring_clk`` edge, at
+8.2 ns. At 8.6 ns the core's own reset stage releases while the core side of the
+request synchronizer still shows the stale request, so the core takes a command
+that was never written. ``config_valid`` rises at 9.5 ns with a random
+configuration, and ``mi_ready`` at 10.5 ns. The RTL fails in the same way from
+such a start (one seed in five with random initial values), so neither
+synthesis nor the layout is involved.
+
+Run e7-s3 ran with the item listed in signoff/pending. The core side of
+``hse_ring`` was then changed to acknowledge a request that is already high when
+the core leaves its reset without acting on it, and to act only on requests
+that it has seen low since its reset. The ring is top-level logic, so the
+engine's netlist and layout did not change. In e7-s4 the ring run passed from
+every start, and the pending row was removed.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e7-s1
+     - e7-s4
+   * - registers that differ from the RTL
+     - 649 of 3,859
+     - 0 of 3,828
+   * - gate-level runs passed
+     - 2 of 24
+     - 24 of 24
+   * - mutants caught
+     - 24 of 30
+     - 26 of 30
+   * - setup slack, SS (ps)
+     - +13.1
+     - +13.1
+   * - hold slack, FF (ps)
+     - +8.3
+     - +8.3
+   * - static drop, VDD and VSS (limit 0.5%)
+     - not run
+     - 0.124%, 0.129%
+   * - workload power, TT (mW)
+     - not run
+     - 20.87
+
+The worst setup path runs from ``scan_in[3]`` to the scan input of
+``st_data[20]`` in ``func`` at SS. Runs e7-s3 and e7-s4 were made with
+``--record``, and the figures of e7-s4 are the engine's rows of
+runs/signoff.csv.
+
+Not checked
+-----------
+
+The memories have a typical view only, so slack, power and drop at the
+memories are estimates. The DRC deck ran on 36 of the die's 105 windows, and
+LVS traced metal to the cells' pins without extracting devices. The drop is
+taken with ideal supplies on the engine's six M7 pin shapes, and the top's
+share is judged at the top.
