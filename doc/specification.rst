@@ -67,63 +67,101 @@ times, and every engine port is registered on both sides of the engine's edge.
      - ``hse_engine``
      - record queue and sequencer, context builder, CDF store, range coder, output buffer, control and status
 
-Planned sizes, in ASAP7 cells after synthesis with scan flops:
+Sizes in ASAP7 cells after synthesis, planned and at the first synthesis of the
+complete function. Unit counts come from a synthesis that keeps the units
+apart, and level totals from the flat netlist that the flow uses. Flops are
+counted before the scan swap, which keeps their number.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - module
+     - planned cells
+     - planned flops
      - cells
      - flops
    * - record queue and symbol sequencer
      - ``hse_seq``
      - 2,500
      - 700
+     - 3,359
+     - 963
    * - context builder
      - ``hse_ctx``
      - 5,000
      - 1,600
+     - 3,347
+     - 1,089
    * - CDF store, adaptation and forwarding
      - ``hse_cdf``
      - 5,000
      - 600
+     - 3,818
+     - 560
    * - range coder, carries and byte packing
      - ``hse_rc``
      - 2,500
      - 250
+     - 2,262
+     - 418
    * - output buffer, engine control and status
      - ``hse_obuf``, ``hse_engine``
      - 1,500
      - 250
+     - 2,524
+     - 798
    * - engine
-     -
+     - 
      - 16,500
      - 3,400
+     - 15,141
+     - 3,828
    * - distributor
      - ``hse_dist``
      - 3,500
      - 1,600
+     - 4,539
+     - 1,916
    * - CDF port manager
      - ``hse_cdf_axi``
      - 3,500
      - 1,300
+     - 10,359
+     - 4,001
    * - merger
      - ``hse_merge``
      - 2,500
      - 700
+     - 3,904
+     - 1,705
    * - configuration ring, registers and crossings
      - ``hse_ring``
      - 3,500
      - 900
+     - 1,749
+     - 627
    * - top, own logic
-     -
+     - 
      - 13,000
      - 4,500
+     - 20,562
+     - 8,271
    * - block at four engines
-     -
+     - 
      - 79,000
      - 18,100
+     - 81,126
+     - 23,583
+
+The function is complete at these counts, so ``ENGINES`` stays at 4, which comes
+nearest 80,000 cells (three engines would give 66,000 and could not carry the
+8K60 rate). The top's own logic is over its plan, mostly in the CDF port
+manager's 16-beat write buffer and the per-engine edge registers that the
+floorplan asks for. After the first synthesis the reserved record bits 255:158
+were taken out of the distributor's registers, and the sign-off runs count
+18,786 cells and 7,586 flops in the top's own logic, 15,033 cells in the engine
+and 78,827 cells over both levels.
 
 The distributor holds the ingress register, the tile table, the distribution
 register and one repeater register group for each engine, placed at that
