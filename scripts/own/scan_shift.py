@@ -309,7 +309,7 @@ def main():
     args = parser.parse_args()
 
     started = time.time()
-    folder = Path(args.work)
+    folder = Path(args.work).resolve()
     key = f"scan_shift_{args.name}"
     report = []
     try:
