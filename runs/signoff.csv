@@ -4,35 +4,35 @@ hse_engine,bench_first_symbol_cycles,7
 hse_engine,bench_line_buffer_stall_cycles,462
 hse_engine,bench_sym_per_kcycle,1999
 hse_engine,bench_unequal_sym_per_kcycle,796
-hse_engine,cell_area_um2,2861.47
+hse_engine,cell_area_um2,2873.56
 hse_engine,core_area_um2,9358.96
 hse_engine,die_area_um2,9583.14
 hse_engine,excepted_endpoints,0
 hse_engine,exceptions,2
-hse_engine,hold_slack_ns,0.0083
+hse_engine,hold_slack_ns,0.009518
 hse_engine,period_ns,0.909
-hse_engine,power_mw,20.8685
-hse_engine,setup_slack_ns,0.013149
+hse_engine,power_mw,20.9058
+hse_engine,setup_slack_ns,0.017486
 hse_engine,synth_cells,15033
 hse_engine,timed_endpoints,17446
-hse_engine,wire_length_um,124486
+hse_engine,wire_length_um,126537
 kimberley_hse,bench_engines,4
 kimberley_hse,bench_first_symbol_cycles,7
 kimberley_hse,bench_line_buffer_stall_cycles,462
 kimberley_hse,bench_sym_per_kcycle,1999
 kimberley_hse,bench_unequal_sym_per_kcycle,796
-kimberley_hse,cell_area_um2,4933.76
+kimberley_hse,cell_area_um2,4472.41
 kimberley_hse,core_area_um2,11057.5
 kimberley_hse,die_area_um2,50603.1
 kimberley_hse,die_aspect,1.50118
 kimberley_hse,excepted_endpoints,192
 kimberley_hse,exceptions,6
-kimberley_hse,hold_slack_ns,0.006929
+kimberley_hse,hold_slack_ns,0.006884
 kimberley_hse,max_delays_ns,0.909
 kimberley_hse,period_ns,0.909
-kimberley_hse,power_mw,90.3877
-kimberley_hse,setup_slack_ns,-0.007292
+kimberley_hse,power_mw,90.5831
+kimberley_hse,setup_slack_ns,0.059967
 kimberley_hse,sym_per_kcycle_per_engine,499.75
 kimberley_hse,synth_cells,18786
 kimberley_hse,timed_endpoints,35030
-kimberley_hse,wire_length_um,329986
+kimberley_hse,wire_length_um,325306

@@ -2,11 +2,12 @@ Engine sign-off
 ===============
 
 The engine's layout from run e7 was judged four times by the sign-off command,
-with every check in both modes (``func`` and ``shift``) at the SS, TT and FF
-corners. The last run, e7-s4, ends in SIGNOFF PASS with 27 checks passed. The
-others are not applicable: nothing is frozen, no view is committed, the kit
-has no antenna rules, the engine has no hardened block, goal or planted fault
-of its own, and a recording run writes its figures instead of comparing them.
+and the layout from run e8 once, each time with every check in both modes
+(``func`` and ``shift``) at the SS, TT and FF corners. Runs e7-s4 and e8-s1 end in
+SIGNOFF PASS with 27 checks passed. The others are not applicable: nothing is
+frozen, no view is committed, the kit has no antenna rules, the engine has no
+hardened block, goal or planted fault of its own, and a recording run writes
+its figures instead of comparing them.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +37,11 @@ of its own, and a recording run writes its figures instead of comparing them.
      -
      -
      - 7 min 27 s
+   * - e8-s1
+     - PASS
+     -
+     -
+     - 8 min 25 s
 
 Register pairing
 ----------------
@@ -111,32 +117,44 @@ Figures
    * - figure
      - e7-s1
      - e7-s4
+     - e8-s1
    * - registers that differ from the RTL
      - 649 of 3,859
+     - 0 of 3,828
      - 0 of 3,828
    * - gate-level runs passed
      - 2 of 24
      - 24 of 24
+     - 24 of 24
    * - mutants caught
      - 24 of 30
+     - 26 of 30
      - 26 of 30
    * - setup slack, SS (ps)
      - +13.1
      - +13.1
+     - +17.5
    * - hold slack, FF (ps)
      - +8.3
      - +8.3
+     - +9.5
    * - static drop, VDD and VSS (limit 0.5%)
      - not run
      - 0.124%, 0.129%
+     - 0.069%, 0.061%
    * - workload power, TT (mW)
      - not run
      - 20.87
+     - 20.91
 
-The worst setup path runs from ``scan_in[3]`` to the scan input of
-``st_data[20]`` in ``func`` at SS. Runs e7-s3 and e7-s4 were made with
-``--record``, and the figures of e7-s4 are the engine's rows of
-runs/signoff.csv.
+In e7 the worst setup path runs from ``scan_in[3]`` to the scan input of
+``st_data[20]``, and in e8 from ``scan_in[0]`` to the scan input of
+``u_seq.held[77]``, both in ``func`` at SS. The worst hold path of both is a
+``cdfl_data`` input into ``load_data`` at FF. Layout e8 adds the M5 straps of
+Engine grid density and the repair after routing of Repair after routing and
+the ECO, which account for the lower drop and the wider margins. Runs e7-s3,
+e7-s4 and e8-s1 were made with ``--record``, and the figures of e8-s1 are the
+engine's rows of runs/signoff.csv.
 
 Not checked
 -----------

@@ -135,3 +135,24 @@ the project's own flat timing. The memories have a typical view only, so the
 engines' timing at the memories is an estimate, and the drop, which takes the
 memories' power from that view, is an upper bound. The DRC deck ran on 107 of the die's 532 windows,
 and LVS traced metal to the cells' pins without extracting devices.
+
+Layout t10
+----------
+
+Run t10-s1 judged layout t10 (with engine e8, after the layout closure of the
+grid, the facing registers and the clock balance). Setup at SS is now +60.0 ps
+and hold +6.9 ps, so the CDF-port inputs that missed in t7 pass, and the drop
+reads 1.38% against the top's 2.5%. The run ends in SIGNOFF FAIL on a single
+DRC marker:
+
+.. code-block:: text
+
+   fail rule/V5.M5.EN.1: 1 of 'Min. enclosure of V5 by M5 on at least two opposite sides : 11nm'
+        at (255.85, 2.52) in kimberley_hse; stock blocks have none
+
+The cut belongs to engine 3's own grid: a ``via5_6_24_288`` where the 24 nm M5
+strap added in layout e8 crosses the M6 strap along the engine's south edge.
+The engine's own run e8-s1 of the same GDS passes DRC, and the other three
+engines show no marker, so the difference lies in what the top places beside
+engine 3 at that corner. It is listed in signoff/pending and not yet mended.
+Every other check of t10-s1 passes, ``levels`` among them.
