@@ -205,7 +205,7 @@ The state at the landing of layout e8 with t10, from the runs recorded in
    * - sign-off of ``hse_engine``
      - SIGNOFF PASS (run e8-s1)
    * - sign-off of ``kimberley_hse``
-     - SIGNOFF FAIL on one DRC marker inside engine 3's grid, every other check passing (run t10-s1)
+     - SIGNOFF OPEN on one DRC marker at the south end of a thin M5 strap of the engine's grid, every other check passing (run t10-s2)
    * - flat timing across both levels
      - passes in both modes at SS and FF (setup +25.5 ps, hold +8.0 ps, boundary skew 19.4 ps)
    * - shift simulation through every chain

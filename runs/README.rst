@@ -285,3 +285,123 @@ and ``make eco`` 31 s for both levels. The overflow column gives the global
 router's first route. Band congestion gives the overflow after the repairs
 that follow it, and t8 and t9 ran on the RTL before record bits 255:158 left
 the engine's ports.
+
+``make flow`` took 2 min 56 s for e7 and t6 from the RTL, on eight threads,
+and 1 min 39 s for t7 from the top's synthesis.
+
+Sign-off runs
+-------------
+
+Each sign-off run judges one layout with every check of the sign-off command,
+in both modes at every corner, and is named after that layout. Its slacks come
+from the command's own extraction, setup at SS and hold at FF, and its power
+from the workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - verdict
+     - failed, or open
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+     - wall time
+     - record
+   * - e7-s1
+     - ``hse_engine``
+     - FAIL
+     - ``rtl``, ``gatesim``, ``coverage``, ``power``, ``ir``, ``record``; ``mutants`` open
+     - +13.1
+     - +8.3
+     - not run
+     - 12 min 25 s
+     - Engine sign-off
+   * - e7-s2
+     - ``hse_engine``
+     - FAIL
+     - ``gatesim``, ``mutants``, ``record``
+     - +13.1
+     - +8.3
+     - 21.55
+     - 11 min 32 s
+     - Engine sign-off
+   * - e7-s3
+     - ``hse_engine``
+     - OPEN
+     - ``gatesim`` open
+     - +13.1
+     - +8.3
+     - 20.87
+     - 10 min 2 s
+     - Engine sign-off
+   * - e7-s4
+     - ``hse_engine``
+     - PASS
+     -
+     - +13.1
+     - +8.3
+     - 20.87
+     - 7 min 27 s
+     - Engine sign-off
+   * - t6-s1
+     - ``kimberley_hse``
+     - FAIL
+     - ``rtl``, ``gatesim``, ``mutants``, ``record``; ``levels`` open
+     - +20.0
+     - +5.3
+     - 90.49
+     - 37 min 51 s
+     - Top sign-off
+   * - t7-s2
+     - ``kimberley_hse``
+     - FAIL
+     - ``slack``
+     - -7.3
+     - +6.9
+     - 90.39
+     - 19 min 17 s
+     - Top sign-off
+   * - t7-s3
+     - ``kimberley_hse``
+     - OPEN
+     - ``slack`` open
+     - -7.3
+     - +6.9
+     - 90.39
+     - 20 min 36 s
+     - Top sign-off
+   * - e8-s1
+     - ``hse_engine``
+     - PASS
+     -
+     - +17.5
+     - +9.5
+     - 20.91
+     - 8 min 25 s
+     - Engine sign-off
+   * - t10-s1
+     - ``kimberley_hse``
+     - FAIL
+     - ``drc``
+     - +60.0
+     - +6.9
+     - 90.58
+     - 17 min 34 s
+     - Top sign-off
+   * - t10-s2
+     - ``kimberley_hse``
+     - OPEN
+     - ``drc`` open
+     - +60.0
+     - +6.9
+     - 90.58
+     - 23 min 51 s
+     - Top sign-off
+
+Every run used eight threads, except t6-s1, which used four. The project's
+own checks passed on e8 and t10: the scan shift through every chain, flat
+timing (setup +25.5 ps, hold +8.0 ps, boundary skew 19.4 ps against 30 ps),
+the clock trees, and the drop at the specified memory power (0.096% in the
+engine, 0.397% at the top).

@@ -161,6 +161,9 @@ Not checked
 
 The memories have a typical view only, so slack, power and drop at the
 memories are estimates. The DRC deck ran on 36 of the die's 105 windows, and
-LVS traced metal to the cells' pins without extracting devices. The drop is
+LVS traced metal to the cells' pins without extracting devices. In e8 none of
+those windows covers the south ends of four thin M5 straps, whose vias break
+V5.M5.EN.1 where the top's run drew them (Top sign-off, Via enclosure at the
+engines' south edge), so the PASS of e8-s1 does not cover that fault. The drop is
 taken with ideal supplies on the engine's six M7 pin shapes, and the top's
 share is judged at the top.

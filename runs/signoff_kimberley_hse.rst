@@ -1,12 +1,13 @@
 Top sign-off
 ============
 
-The top was judged by the sign-off command on two layouts, t6 and t7, with
-every check in both modes (``func`` and ``shift``) at the SS, TT and FF corners.
-Both layouts hold the engine of run e7. Run t7 is the flow of t6 rerun from the
-top's synthesis after the change to the ring's command handshake. The last
-run, t7-s3, ends in SIGNOFF OPEN: setup at SS misses on 34 inputs of the CDF
-port, which signoff/pending lists, and every other check passes.
+The top was judged by the sign-off command on three layouts, t6, t7 and t10,
+with every check in both modes (``func`` and ``shift``) at the SS, TT and FF
+corners. Layouts t6 and t7 hold the engine of run e7, and t10 that of e8. Run t7
+is the flow of t6 rerun from the top's synthesis after the change to the ring's
+command handshake, and t10 the flow of the layout closure from the RTL. The last
+run, t10-s2, ends in SIGNOFF OPEN: one DRC marker inside an engine is listed in
+signoff/pending, and every other check passes.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,17 @@ port, which signoff/pending lists, and every other check passes.
      - OPEN
      -
      - ``slack``
-     - (see below)
+     - 20 min 36 s
+   * - t10-s1
+     - FAIL
+     - ``drc``
+     -
+     - 17 min 34 s
+   * - t10-s2
+     - OPEN
+     -
+     - ``drc``
+     - 23 min 51 s
 
 The top's configuration gives every tool three times its usual time, for the
 size of the design. Memory in use on the machine stayed below 15 GB during
@@ -88,9 +99,43 @@ arrival at SS. In t6 the same inputs met setup, and the worst setup path was
 ``bs_tready`` at +20 ps, so the miss comes from the new placement and tree of
 t7 rather than from the constraints.
 
-This is not fixed. The layout must give these inputs fewer hold buffers, or
-clock their registers later. The flow's own final report shows the same paths
-at -3.4 ps (-31 ps in all). Both figures are listed in signoff/pending.
+The flow's own final report showed the same paths at -3.4 ps (-31 ps in all).
+Run t7-s3 ran with both figures listed in signoff/pending. Layout t10 meets
+setup at SS by +60.0 ps, with its worst path inside the ring's counters, so
+both rows were removed.
+
+Via enclosure at the engines' south edge
+----------------------------------------
+
+.. code-block:: text
+
+   fail rule/V5.M5.EN.1: 1 of 'Min. enclosure of V5 by M5 on at least two opposite sides : 11nm'
+        at (255.85, 2.52) in kimberley_hse; stock blocks have none
+
+The marker lies inside ``engine_slot[3]``, at (49.79, 1.44) in the engine's own
+coordinates. Layout e8 adds a 24 nm M5 strap of each supply between the wide
+pairs. Four of these straps start at the engine's south edge with their V5 to
+the first M6 strap, and the via is flush with the strap on three sides, where
+the rule asks for 11 nm on two opposite sides:
+
+.. code-block:: text
+
+   M5  (49.776, 1.296) to (49.800, 139.883)   strap
+   V5  (49.776, 1.296) to (49.800, 1.584)     via, 24 nm wide like the strap
+
+The straps at x = 0.528, 17.376 and 18.672 end in the same way, and the engine
+is one cell placed four times, so every engine holds all four vias. The deck
+runs on a sample of windows. The top's run drew one window at the die's south
+edge, over engine 3, and found this via. Run e8-s1 drew three windows at the
+engine's south edge, the nearest of which ends at x = 49.18, so none of the
+four vias was checked there. Eight more draws of the engine's windows
+(``--seed`` 1 to 8) reached none of them either, since the windows that were
+drawn at that edge all lie between the memory columns. The difference between
+the levels lies in the sample, not in the top's shapes.
+
+The engine's grid must keep V5 off the thin straps' south ends, or extend those
+straps at least 11 nm beyond the vias. Until then the marker is listed in
+signoff/pending.
 
 Figures
 -------
@@ -101,30 +146,43 @@ Figures
    * - figure
      - t6-s1
      - t7-s2
+     - t10-s2
    * - setup slack, SS (ps)
      - +20.0
      - -7.3
+     - +60.0
    * - setup endpoints missed
      - 0
      - 34
+     - 0
    * - hold slack, FF (ps)
      - +5.3
+     - +6.9
      - +6.9
    * - registers that differ from the RTL
      - 25 of 7,589
      - 0 of 7,590
+     - 0 of 7,590
    * - gate-level runs passed
      - 23 of 24
      - 24 of 24
+     - 24 of 24
+   * - DRC markers outside the stock rules
+     - 0
+     - 0
+     - 1
    * - static drop, VDD and VSS (limit 2.5%)
      - 1.43%, 1.94%
      - 1.43%, 1.94%
+     - 0.92%, 1.38%
    * - workload power, TT (mW)
      - 90.49
      - 90.39
+     - 90.58
 
-Run t7-s2 was made with ``--record``, and its figures are the top's rows of
-runs/signoff.csv.
+Runs t7-s2 and t10-s1 were made with ``--record``. Runs t7-s3 and t10-s2
+compared their figures with those rows and passed, and the figures of t10-s1
+are the top's rows of runs/signoff.csv.
 
 Not checked
 -----------
@@ -133,26 +191,6 @@ The top is timed through the engine's Liberty views, so paths inside the
 engines and the skew between the top's and the engines' registers are left to
 the project's own flat timing. The memories have a typical view only, so the
 engines' timing at the memories is an estimate, and the drop, which takes the
-memories' power from that view, is an upper bound. The DRC deck ran on 107 of the die's 532 windows,
-and LVS traced metal to the cells' pins without extracting devices.
-
-Layout t10
-----------
-
-Run t10-s1 judged layout t10 (with engine e8, after the layout closure of the
-grid, the facing registers and the clock balance). Setup at SS is now +60.0 ps
-and hold +6.9 ps, so the CDF-port inputs that missed in t7 pass, and the drop
-reads 1.38% against the top's 2.5%. The run ends in SIGNOFF FAIL on a single
-DRC marker:
-
-.. code-block:: text
-
-   fail rule/V5.M5.EN.1: 1 of 'Min. enclosure of V5 by M5 on at least two opposite sides : 11nm'
-        at (255.85, 2.52) in kimberley_hse; stock blocks have none
-
-The cut belongs to engine 3's own grid: a ``via5_6_24_288`` where the 24 nm M5
-strap added in layout e8 crosses the M6 strap along the engine's south edge.
-The engine's own run e8-s1 of the same GDS passes DRC, and the other three
-engines show no marker, so the difference lies in what the top places beside
-engine 3 at that corner. It is listed in signoff/pending and not yet mended.
-Every other check of t10-s1 passes, ``levels`` among them.
+memories' power from that view, is an upper bound. The DRC deck ran on 107 of
+the die's 532 windows, and LVS traced metal to the cells' pins without
+extracting devices.
