@@ -1,7 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# Sign-off names the mode. The flow times the functional clock and leaves scan_en free, so that repair sees the
-# functional and the shift paths in one pass.
+# outside sign-off, scan_en is left free so that repair sees the functional and shift paths in one pass
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
@@ -15,14 +14,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # scan enable
-# Capture is timed with scan_en at 0 and shift with scan_en at 1.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 } else {
-    # scan_en changes only between shift and capture, at the shift clock, so the flow gives its paths ten core
-    # cycles instead of one.
+    # scan_en switches only between shift and capture, at the shift clock, so its paths get ten core cycles
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
@@ -33,8 +30,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# memories
-# The memory has a typical view only, so its arcs carry 10% each way in place of the 5%.
+# memories have a typical view only, so their arcs take 10% instead of 5%
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
@@ -42,8 +38,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# engine ports
-# Every engine port is registered on both sides, next to a top register at its pin, so each side has half the period.
+# engine ports get half the period, because both sides register them
 set half_period [expr {$period / 2.0}]
 set core [at_mean_arrival clk]
 set scan_inputs [get_ports scan_in*]
@@ -55,9 +50,7 @@ set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max $half_period $outputs
 set_output_delay {*}$core -min 0 $outputs
 
-# scan chains
-# The chains run from the top's scan ports straight to the engine's, with no register between, so the engine takes
-# half of what the top's scan budget leaves in the period.
+# scan chains cross the top unregistered, so the engine takes half of what the top's budget leaves
 set top_scan_budget [expr {$mode eq "shift" ? 4000 : 500}]
 set scan_delay [expr {$top_scan_budget + ($period - $top_scan_budget - 30) / 2.0}]
 set_input_delay {*}$core -max $scan_delay $scan_inputs

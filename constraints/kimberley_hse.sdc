@@ -1,7 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# Sign-off names the mode. The flow times the functional clocks and leaves scan_en free, so that repair sees the
-# functional and the shift paths in one pass.
+# outside sign-off, scan_en is left free so that repair sees the functional and shift paths in one pass
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
@@ -20,26 +19,23 @@ set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # clk to ring_clk and back
-# The clocks are asynchronous, and every crossing passes a two-flop synchronizer, the data of each four-phase
-# handshake held stable while its request is up. Each path is bounded to one core period, so held data settles before
-# its request can be sampled, and its hold check is dropped.
+# each crossing is bounded to one core period, so that held data settles before its request is sampled
+# hold is not checked, because every crossing is a two-flop synchronizer under a four-phase handshake
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 909
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 909
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # scan enable
-# Capture is timed with scan_en at 0 and shift with scan_en at 1.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$shift} {
     set_case_analysis 1 [get_ports scan_en]
 } else {
-    # scan_en changes only between shift and capture, at the shift clock, so the flow gives its paths ten core
-    # cycles instead of one.
+    # scan_en switches only between shift and capture, at the shift clock, so its paths get ten core cycles
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold 9 -from [get_ports scan_en]
-    # For the same reason its paths to the ring flops are not bounded as a crossing.
+    # for the same reason its paths to the ring flops are not bounded as a crossing
     set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
@@ -74,7 +70,7 @@ port_budget $core {mi_*} [expr {$shift ? 4000 : 320}]
 port_budget $core {bs_*} [expr {$shift ? 4000 : 450}]
 port_budget $core {cdf_*} [expr {$shift ? 4000 : 500}]
 
-# configuration ring, with the last scan chain, which holds the ring flops
+# ring ports and the ring-clock scan chain
 set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 port_budget $ring [list ring_in_* ring_out_* ring_rst_n scan_in\[$ring_chain\] scan_out\[$ring_chain\]] 4000
 

@@ -19,8 +19,7 @@ top = layout.top_cell()
 view.select_cell(top.cell_index(), cell_view)
 view.max_hier()
 
-# metal layers only, so the picture shows the floorplan and the wiring
-# (M3 to M7 and the cell boundaries; M1, M2 and the top power straps would hide the rest)
+# M3 to M6 and the die outline only, because M1, M2 and the upper straps hide the floorplan
 colors = {(30, 0): 0x30a030, (40, 0): 0xc08020, (50, 0): 0x8040c0, (60, 0): 0x20a0a0, (235, 0): 0x000000}
 view.clear_layers()
 for info in layout.layer_infos():

@@ -9,9 +9,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
 
-  # Left on, the tree builder gives the memories a tree of their own, clocked
-  # well before the flops, so they come off here and go onto the register
-  # leaves once the tree is built.
+  # unhook the memory clocks until the tree is built, because the tree builder
+  # would give them a tree of their own, clocked well before the flops
   lappend ::detached_memory_clocks [list $inst [$net getName]]
   $clock_pin disconnect
 }

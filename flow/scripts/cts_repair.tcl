@@ -4,7 +4,7 @@ proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
-# leaf nets of the tree below a net: those that reach flops
+# leaf nets that reach flops
 proc clock_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -39,9 +39,8 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each memory gets a leaf buffer of its own, beside the leaf nearest its clock
-# pin and driven from the same net, so that it is clocked with the registers.
-# Hung on a leaf net itself, its large clock pin put it 35 ps behind them.
+# each memory gets its own buffer beside the nearest leaf driver, fed from the
+# same net, because its large clock pin on a leaf net lagged the flops by 35 ps
 if {![info exists ::detached_memory_clocks]} {
   set ::detached_memory_clocks {}
 }
@@ -84,18 +83,19 @@ foreach entry $::detached_memory_clocks {
 }
 global_connect
 
-# port budgets follow the built tree, so the constraints are read again
+# read the constraints again, because port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(HSE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SLVT is taken only here, and its share is reported
+# repair with SLVT, allowed only here
 unset_dont_use $::env(SLVT_CELLS)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# SLVT share
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {

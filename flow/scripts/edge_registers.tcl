@@ -16,8 +16,7 @@ proc signal_nets {inst output} {
   return $nets
 }
 
-# The registers that a port or a block pin meets first, through at most a few cells of logic: those that drive
-# the net (way back) or those that the net reaches (way forward). The instance skip is not entered.
+# first registers within depth cells back or forward of a net, outside skip
 proc edge_registers {net way depth {skip NULL}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -39,7 +38,7 @@ proc edge_registers {net way depth {skip NULL}} {
   return [lsort -unique $found]
 }
 
-# the top's registers that face a block: those that drive its inputs and those that its outputs reach
+# top registers facing a block
 proc facing_registers {block_inst depth} {
   set registers {}
   foreach iterm [$block_inst getITerms] {
@@ -53,7 +52,7 @@ proc facing_registers {block_inst depth} {
   return [lsort -unique $registers]
 }
 
-# the clock arrival at a register's clock pin, midway between early and late, in one corner
+# mean of early and late clock arrival
 proc clock_arrival {inst {scene ""}} {
   set pin [get_pins [$inst getName]/CLK]
   set options [expr {$scene eq "" ? {} : [list -scene $scene]}]

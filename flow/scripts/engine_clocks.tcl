@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] edge_registers.tcl]
 
-# latency of the engine's port registers for the slew at its clock pin, from the table of the engine's own flow
+# engine port latency at a clock slew
 proc port_latency {table slew} {
   set previous {}
   foreach {point latency} $table {
@@ -22,8 +22,8 @@ proc pin_arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# How much earlier the engine's port registers are clocked than the top's registers that face them, at the slow
-# corner; a negative gap means that the engine is late.
+# lead of the engine's port registers over the facing top registers at the slow corner, negative when the
+# engine is late
 proc engine_clock_gap {engine table} {
   set pin [get_pins [$engine getName]/clk]
   set facing [mean_clock_arrival [facing_registers $engine $::env(ENGINE_EDGE_DEPTH)] slow]
@@ -55,9 +55,7 @@ proc add_delay_buffer {block engine name index} {
   $buffer setPlacementStatus PLACED
 }
 
-# Candidate steps for one engine, each as a script that makes it and one that takes it back. The clock gate may
-# take another size or threshold voltage, a few picoseconds either way. A late engine may also lose a delay
-# buffer or have its gate moved one level up the tree, and an early one gain a buffer; these are coarser.
+# candidate steps as make and undo scripts
 proc engine_clock_steps {block engine gap index} {
   set clock_pin [$engine findITerm clk]
   set gate [tree_gate $clock_pin]
@@ -103,8 +101,7 @@ proc remove_delay_buffer {clock_pin} {
   odb::dbNet_destroy $delayed
 }
 
-# The step that brings the gap, as estimated, closest to zero is made, if any brings it closer; the gap that it
-# leaves is returned.
+# make the step that best closes the estimated gap
 proc engine_clock_step {block engine table gap index} {
   set before [engine_clock_gap $engine $table]
   set best ""
@@ -127,7 +124,7 @@ proc engine_clock_step {block engine table gap index} {
   return $best_gap
 }
 
-# the clock gate in front of an engine, behind any delay buffers
+# engine clock gate, past delay buffers
 proc tree_gate {clock_pin} {
   set net [$clock_pin getNet]
   while {1} {
@@ -150,7 +147,7 @@ proc engine_clock_table {} {
   return $table
 }
 
-# gaps of all engines on the parasitics that are loaded
+# gaps of all engines
 proc engine_clock_gaps {block table} {
   set gaps [dict create]
   foreach inst [$block getInsts] {
@@ -161,8 +158,8 @@ proc engine_clock_gaps {block table} {
   return $gaps
 }
 
-# One step for each engine whose gap is over the tolerance. The gaps come from the extracted layout, and each
-# step's effect from estimates before and after it, so the caller extracts again before the next round.
+# one step for each engine over the tolerance
+# the caller must extract again before the next round, because step effects are only estimated
 proc balance_engine_clocks {block table gaps round} {
   estimate_parasitics -placement
   set steps 0

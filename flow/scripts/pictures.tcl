@@ -19,7 +19,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 lappend cells_only -display_option {Nets/Power false} -display_option {Nets/Ground false}
 save_image -width 1200 {*}$cells_only $stem.png
 
-# routing demand estimated from the placement
+# estimated congestion
 save_image -width 1200 {*}$cells_only -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   ${stem}_congestion.png
 

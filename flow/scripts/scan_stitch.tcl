@@ -20,7 +20,7 @@ proc driver_of {net} {
   return NULL
 }
 
-# the clock port behind a clock pin, through gates, buffers and inverters
+# clock port behind a clock pin
 proc clock_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -44,7 +44,7 @@ proc clock_source {iterm} {
   return ""
 }
 
-# the flop that drives a data pin, through buffers and inverters
+# flop driving a data pin
 proc data_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
   dict set domain_of $inst $clock
 }
 
-# first stages of synchronizers: flops that sample another domain
+# synchronizer first stages
 set first_stages [dict create]
 foreach inst [dict keys $domain_of] {
   set source [data_source [$inst findITerm D]]
@@ -88,7 +88,7 @@ foreach inst [dict keys $domain_of] {
   }
 }
 
-# chains listed as pairs of clock and scan bit
+# chains by clock
 set chains [dict create]
 foreach {clock bit} $::env(SCAN_CHAINS) {
   dict lappend chains $clock $bit
@@ -99,9 +99,8 @@ dict for {clock flops} $domain_flops {
   }
 }
 
-# Each chain takes a strip of the die with an equal share of the flops and
-# runs down and up columns of about 6 um, so that it starts and ends at the
-# north edge where the scan ports are.
+# each chain snakes through a strip of equal share in columns of about 6 um,
+# so that it starts and ends at the north edge beside the scan ports
 proc order_chains {flops count dbu} {
   set by_x [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
@@ -178,7 +177,7 @@ dict for {clock bits} $chains {
     }
     set order [concat $falling $rising]
 
-    # no chain may end on the first stage of a synchronizer
+    # keep synchronizer first stages off the chain end
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
       if {![dict exists $first_stages [lindex $order $index]]} {
         break
@@ -195,7 +194,7 @@ dict for {clock bits} $chains {
       set previous [output_net $block $inst]
     }
 
-    # the scan output is driven through a buffer of its own, in place of its tie cell
+    # scan output buffer in place of the tie cell
     set out_port [$block findBTerm "scan_out\[$bit\]"]
     if {$out_port eq "NULL"} {
       utl::error FLW 926 "no port scan_out\[$bit\]"

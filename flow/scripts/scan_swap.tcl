@@ -11,7 +11,7 @@ if {$scan_enable_net eq "NULL"} {
   $scan_enable connect $scan_enable_net
 }
 
-# every flop becomes its scan twin, with the same drive and threshold
+# swap flops for scan flops
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# clock gates that synthesis inferred have their test enable tied low
+# clock gate test enables to scan_en
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {

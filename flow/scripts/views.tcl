@@ -2,7 +2,7 @@ set corner $::env(VIEW_CORNER)
 set design $::env(VIEW_DESIGN)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-# one corner's libraries, memories last
+# corner libraries, memories last
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
@@ -13,9 +13,8 @@ foreach lib $::env(VIEW_MACRO_LIBS) {
 }
 read_db $::env(VIEW_DB)
 
-# The clock port's driver would count into every arc of the model, so the
-# constraints are read without their driving cells. Data inputs lose theirs
-# too, which changes nothing, since the model's arcs are tables over slew.
+# drop the driving cells, because the clock driver would count into every
+# arc of the model
 file mkdir $::env(VIEW_DIR)
 set source [open $::env(VIEW_SDC)]
 set text [read $source]
@@ -45,9 +44,8 @@ if {$corner eq "SS"} {
 }
 report_checks -path_delay min_max -format end > $stem.paths.txt
 
-# clock arrival at the port registers
-# The top balances its tree against it. It grows with the slew at the clock pin, about 7 ps for each 20 ps at the
-# slow corner, so it is written for a few slews.
+# port register latency for the top to balance against
+# it is written for a few slews, because it grows about 7 ps for each 20 ps of clock slew at the slow corner
 source [file join [file dirname [info script]] edge_registers.tcl]
 set registers {}
 foreach bterm [[ord::get_db_block] getBTerms] {

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set out $::env(OWN_OUT)
 file mkdir $out
 
-# arrival of the rising edge of a clock at a pin, midway between early and late
+# mean rising arrival at a pin
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
   if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
@@ -12,7 +12,7 @@ proc rise_arrival {pin} {
   return [list $clock [expr {($early + $late) / 2.0}]]
 }
 
-# registers by scope (the top's own, and each copy of the block) and kind
+# registers by scope and kind
 set copy_names [lmap copy $block_copies {get_full_name $copy}]
 set arrivals [dict create]
 set unclocked 0
@@ -35,7 +35,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict lappend arrivals [list $scope [lindex $arrival 0] $kind] [lindex $arrival 1]
 }
 
-# the clock roots: the top's clock ports and each copy's clock pins
+# arrivals against clock roots
 set table [open $out/clock_tree.tsv w]
 puts $table "scope\tclock\tsinks\troot_ps\tcount\tmin_ps\tmean_ps\tmax_ps"
 dict for {key values} $arrivals {

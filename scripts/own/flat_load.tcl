@@ -3,13 +3,13 @@ foreach library $::env(OWN_LIBS) {
   read_liberty $library
 }
 
-# netlists, the block's first
+# netlists, block first
 foreach netlist $::env(OWN_NETLISTS) {
   read_verilog $netlist
 }
 link_design $::env(OWN_TOP)
 
-# copies of the block
+# block copies
 set block_copies {}
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] eq $::env(OWN_BLOCK)} {
@@ -28,19 +28,17 @@ proc read_parasitics {copies} {
 }
 read_parasitics $block_copies
 
-# constraints of the mode, with the tree built
+# mode constraints, tree built
 set ::env(SIGNOFF_MODE) $::env(OWN_MODE)
 set ::clock_tree_built 1
 source $::env(OWN_SDC)
 set_propagated_clock [all_clocks]
 
-# The memories sit inside the block, whose own constraints give them the 10% derate of a typical-only view. The
-# top's constraints do not name them, so the derate is repeated here.
+# repeat the 10% memory derate of the block constraints, which the top constraints do not carry
 foreach cell $::env(OWN_MEMORIES) {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$cell]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$cell]
 }
 
-# The constraints set port loads after the parasitics were read, and a later load is timed wrongly until the
-# parasitics are read again.
+# read the parasitics again, because a port load set after them is timed wrongly
 read_parasitics $block_copies

@@ -18,7 +18,7 @@ foreach {side delay} {setup max hold min} {
     -digits 1 > $out/$side.rpt
 }
 
-# clock arrival at each register, midway between early and late
+# mean clock arrival at each register
 set register_clock [dict create]
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -44,7 +44,7 @@ proc registers_of {cells} {
   return $found
 }
 
-# registers on both sides of each port of each block copy
+# register pairs across block ports
 set pairs [open $out/boundary.tsv w]
 puts $pairs "copy\tpin\toutside\tinside\toutside_ps\tinside_ps"
 set count 0

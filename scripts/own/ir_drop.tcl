@@ -1,4 +1,4 @@
-# layout, libraries and wire resistance of the flow
+# layout, libraries and wire RC
 foreach lef $::env(OWN_LEFS) {
   read_lef $lef
 }
@@ -8,7 +8,7 @@ foreach library $::env(OWN_LIBS) {
 }
 source $::env(OWN_RC)
 
-# constraints and parasitics, for the clocks and loads that cell power takes
+# constraints and parasitics
 set ::env(SIGNOFF_MODE) $::env(OWN_MODE)
 source $::env(OWN_SDC)
 read_spef $::env(OWN_SPEF)
@@ -18,7 +18,7 @@ file mkdir $out
 set figures [open $out/figures.txt w]
 set block [ord::get_db_block]
 
-# memories at their specified power, hardened blocks at the power of their own run
+# fixed memory and block power
 set fixed [dict create]
 set memory_watts 0.0
 set block_watts 0.0
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# standard cells: the sign-off command's own figure of each instance where its table matches this layout
+# cell power table, if it matches the layout
 set table_watts [dict create]
 set source vectorless
 if {[file exists $::env(OWN_CELL_POWER)]} {
@@ -81,8 +81,7 @@ if {[file exists $::env(OWN_CELL_POWER)]} {
   }
 }
 
-# Without the command's table, every input toggles at the stated rate and the timer carries it through the
-# logic. That figure is an estimate and is reported as such.
+# without a matching table, cell power is a vectorless estimate from the input activity
 set cell_watts 0.0
 if {$source eq "table"} {
   foreach inst [$block getInsts] {

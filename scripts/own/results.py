@@ -7,7 +7,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Specification, Timing: top flops facing an engine are clocked within this of the engine's registers
+# skew limit at engine ports
 BOUNDARY_SKEW_PS = 30.0
 
 
@@ -65,7 +65,7 @@ def sessions_of(pairs):
     return sessions
 
 
-# flat timing: worst slack, registers without a clock, and clock skew across each block port
+# flat timing
 
 def judge_flat(args):
     results = {}
@@ -117,7 +117,7 @@ def judge_flat(args):
     return results, lines
 
 
-# clock tree: insertion delay and skew of each level
+# clock tree
 
 def judge_clocks(args):
     columns = ["scope", "clock", "sinks", "root_ps", "count", "min_ps", "mean_ps", "max_ps"]
@@ -169,7 +169,7 @@ def judge_clocks(args):
     return results, lines
 
 
-# static IR drop with the specified memory power
+# static IR drop
 
 def digest(path):
     sha = hashlib.sha256()

@@ -30,7 +30,7 @@ def plain(name):
     return name.replace("\\", "").strip()
 
 
-# Liberty: clock gates and the outputs of each flop
+# Liberty gates and outputs
 
 def read_liberty(paths):
     gates = {}
@@ -66,8 +66,7 @@ def read_liberty(paths):
     return gates, outputs
 
 
-# Each clock gate gets a latch model of its own, because Liberty states an ICG as a state table, which the
-# generated cell models leave out.
+# clock gates get latch models here, because the generated cell models leave out Liberty state tables
 def gate_models(gates):
     text = []
     for cell, pins in sorted(gates.items()):
@@ -129,7 +128,7 @@ def read_netlist(path):
     return modules
 
 
-# chain reports of the flow
+# chain reports
 
 def read_chains(path):
     chains = {}
@@ -186,7 +185,7 @@ def expected_chains(args, netlists, outputs):
         if width != len(own) + len(copies) * len(inner):
             raise CheckError(f"scan_in has {width} bits, but {len(own)} own chains and {len(copies)} copies of "
                              f"{block} with {len(inner)} chains each are found")
-        # the block's chains take the low bits, one group of bits for each copy
+        # block chains take the low bits, one group per copy
         for bit in range(len(copies) * len(inner)):
             if bit in own:
                 raise CheckError(f"chain {bit} is one of {block}'s, but {args.chains} lists it too")
@@ -256,7 +255,7 @@ def run(command, folder, log, timeout):
         raise CheckError(f"{Path(command[0]).name} exited {result.returncode}: {' | '.join(tail)}")
 
 
-# the stream at each scan output against the one at its input
+# output streams against inputs
 
 def judge(pattern, stream, expected, margin):
     results = []
@@ -334,7 +333,7 @@ def main():
         margin = 64
         cycles = 2 * longest + margin
 
-        # every chain gets its own random stream, and every flop carries more bits than the chain holds
+        # random stream per chain, over twice the longest chain
         generator = random.Random(args.seed)
         pattern = numpy.array([[generator.getrandbits(1) for _ in range(chains)] for _ in range(cycles)],
                               dtype=numpy.uint8)
