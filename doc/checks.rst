@@ -226,53 +226,84 @@ One session a level reads the final DEF and parasitics, the typical-corner
 libraries, the level's own constraints in ``func`` and the flow's own
 wire resistances (``flow/scripts/wire_rc.tcl``). Each memory is given its
 specified power, 2 mW for a CDF bank and 1 mW for any other (Requirements, item
-3). The standard cells take the sign-off command's own power of each instance
-(``build/signoff/LEVEL/power/instances.tsv``) where that table matches the
-layout instance by instance. Otherwise the inputs toggle at 0.1 of the clock
-rate, the timer's default, and the timer carries the activity through the
-logic. The report states which was used, and a vectorless figure is an
-estimate. At the top each engine copy draws the total of the engine's own
-session, its cells and 10 mW of memories.
+3). At the top each engine copy draws the total of the engine's own session,
+its cells and 10 mW of memories.
+
+The standard cells take the switching activity of the sustained workload
+(``+test=workload``), recorded on the final netlists.
+``scripts/own/record_activity.py`` runs that bench case on the top's netlist
+with the engine's netlist in every copy, the kit's cell models and the
+project's memory model, with the flops starting from a random state. The run
+must end in ``BENCH PASS``. The bench measures its rate between two status
+snapshots taken while every engine codes, after the loads and before the first
+tile end. A second run, identical up to that point, dumps a VCD of the top's
+nets and of one engine copy's nets over exactly that window, and stops at its
+end. The script checks that both runs took their snapshots at the same times
+and that the window spans the bench's own cycle count. The dumped copy is the
+one that coded the most symbols in the window, the first of equals. It runs the
+engine's own final netlist, so its nets carry the names of the engine's layout,
+and the engine's session reads the VCD with that copy as its scope. The top's
+session reads the top's nets. Both read it with ``read_vcd -nets``, which gives
+a net's activity to every pin on it. The timer propagates activity to any pin
+that no dumped net reaches. The recording takes about three minutes and is
+redone only when a netlist, the bench or its case changes (``make
+own-ir-activity``, in ``build/own/ir/activity/``). The simulator and its
+options are named in ``tools/``.
+
+The session counts the pins that took an activity from the VCD. Every register
+pin (the memories count as registers) and every port must have one, and so must
+95% of all pins, because activity from another netlist or scope matches far
+fewer. The report gives the share and the number of pins left to the timer. A
+VCD without the session's scope, or one whose nets reach no pin of the layout,
+stops the session. The verdict also fails when the recording was made on
+another netlist (by the SHA-256 of ``6_final.v``) or over another window.
 
 The engine is fed at its own supply pins on M7. The top is fed at the bump sites
 that ``signoff/kimberley_hse.toml`` lists under ``[power]``, each a 1.6 um square
 on its M9 strap. The drop of a net is its worst instance pin, as a share of the
 0.7 V supply, and the limit is the level's ``ir_drop_pct`` in
-``signoff/LEVEL.limits.toml`` (0.5% for the engine and 2.5% for the top). The
-sign-off command's own figure, which charges each memory with its Liberty power,
-is printed beside it, with a note where that run saw another layout. Given the
-command's own power table and the engines at 0 W, the top's session gives the
-command's VDD drop exactly (2.15 mV, 0.31%) and its VSS drop within 0.16 mV.
+``signoff/LEVEL.limits.toml``. That is 0.5% for the engine and 2.5% for the top,
+the split of the 3% budget in Specification, Power grid. The sign-off
+command's own figure, which charges each memory with its Liberty power, is
+printed beside it, with a note where that run saw another layout. So is the
+cell power of the command's own table where that table matches the layout
+instance by instance.
 
-.. list-table:: Latest figures
+.. list-table:: Latest figures (estimates, since the memories have a typical view only)
    :header-rows: 1
 
    * - level
      - power (mW)
-     - cell power
+     - pins with an activity of their own
      - worst drop
      - limit
      - result
    * - ``hse_engine``
-     - 29.1 (cells 19.1, memories 10.0)
-     - vectorless estimate
-     - 1.114% (7.80 mV, VDD)
+     - 14.9 (cells 4.9, memories 10.0)
+     - 72,785 of 72,785 (copy 1)
+     - 0.116% (0.81 mV, VDD)
      - 0.5%
-     - fail
+     - pass
    * - ``kimberley_hse``
-     - 138.1 (cells 21.7, four engines 116.4)
-     - vectorless estimate
-     - 0.864% (6.05 mV, VSS)
+     - 66.1 (cells 6.6, four engines 59.5)
+     - 99,725 of 99,725
+     - 0.629% (4.40 mV, VSS)
      - 2.5%
      - pass
 
-Neither level had a power table of the command that matched its layout, so
-both figures are vectorless estimates. For the top's cells the estimate is 2.9
-times the 7.54 mW that the command measured over the sustained workload on the
-previous top layout, so the engine's failure may well be an artifact of the
-estimate. The engine's figure becomes a measured one once the command's power
-check has run on the engine's current layout. The command's own drop at the top
-was 0.307%, on the previous layout and with no engine current.
+The window ran 22,189 cycles. Engine 1 was dumped with 11,095 symbols, while
+engine 0 coded 11,085 because it waited 18 cycles for records. The two levels'
+drops add to 0.75%. The top's 6.6 mW of cells is close to the 7.54 mW that the
+sign-off command measured over the same workload on an earlier top layout.
+With every input toggling at 0.1 of the clock rate instead, the same layouts
+give 21.0 mW for the engine's cells and 23.3 mW for the top's, and drops of
+0.644% in the engine and 1.31% at the top, so the engine would fail. The
+memories' read data is X in the simulation after a cycle without an access,
+and the timer counts each change to or from X as half a transition. Holding
+the last value instead changes the engine's cell power by less than 0.1%. The
+sign-off command gave 0.076% for the engine's layout, but its power table was
+of another engine layout and it had not yet run on the top's. These figures
+come from a later flow run than the others on this page.
 
 SLVT share
 ----------

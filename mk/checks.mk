@@ -18,8 +18,6 @@ OWN_MEMORY_LIBS = $(foreach memory,$(OWN_MEMORIES),$(MACRO_LIB.$(memory)))
 
 # Requirements, item 3: 2 mW for each CDF bank and 1 mW for every other memory, matched in this order
 OWN_MEMORY_POWER := *u_cdf.g_bank* 0.002 * 0.001
-# inputs toggle once in ten cycles where the sign-off command has no power table of the layout
-OWN_ACTIVITY := 0.1
 # the width of the M9 straps that the chip's bumps land on
 OWN_SOURCE_UM := 1.6
 # supplies of the typical corner, at which the sign-off command also takes the drop
@@ -28,8 +26,8 @@ OWN_SUPPLIES := VDD 0.7 VSS 0
 # the layout tool on at most OWN_THREADS threads, stopped after OWN_TIMEOUT seconds
 own_layout = timeout $(OWN_TIMEOUT) $(call layout_script,$(1),$(2))
 
-OWN_TARGETS := own-checks own-scan own-scan-engine own-scan-top own-flat own-clocks own-ir own-ir-engine \
-  own-ir-engine-session own-ir-top own-cases
+OWN_TARGETS := own-checks own-scan own-scan-engine own-scan-top own-flat own-clocks own-ir own-ir-activity \
+  own-ir-engine own-ir-engine-session own-ir-top own-cases
 .PHONY: $(OWN_TARGETS)
 $(OWN_TARGETS): \
   override NUM_CORES = $(OWN_THREADS)
@@ -93,25 +91,42 @@ own-clocks:
 	python3 scripts/own/results.py --pending $(OWN_PENDING) --report $(OWN_DIR)/clock_tree/report.txt clocks \
 	  --top $(TOP) --block $(ENGINE) $(foreach corner,SS FF,--session $(corner)=$(OWN_DIR)/clock_tree/func_$(corner))
 
+# activity of the final netlists over the rate window of the bench's sustained workload
+OWN_ACTIVITY_DIR = $(OWN_DIR)/ir/activity
+OWN_ACTIVITY_INPUTS = $(call own_results,$(TOP))/6_final.v $(call own_results,$(ENGINE))/6_final.v design.json \
+  $(wildcard tb/*.sv sim/*.sv tests/cases/workload/*) scripts/own/record_activity.py tools/sim_netlist.sh
+$(OWN_ACTIVITY_DIR)/activity.txt: $(OWN_ACTIVITY_INPUTS)
+	python3 scripts/own/record_activity.py --design design.json --run workload --clock clk --dut dut \
+	  --block $(ENGINE) --snapshot st_snap \
+	  --netlist $(call own_results,$(TOP))/6_final.v --netlist $(call own_results,$(ENGINE))/6_final.v \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --simulator tools/sim_netlist.sh \
+	  --threads $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --work $(OWN_ACTIVITY_DIR)
+own_activity = $$(awk '$$1 == "$(1)" { $$1 = ""; print substr($$0, 2) }' $(OWN_ACTIVITY_DIR)/activity.txt)
+
+own-ir-activity: $(OWN_ACTIVITY_DIR)/activity.txt
+
 # static IR drop of each level at the typical corner, the memories at their specified power
 own_ir_session = PLATFORM_DIR=$(PLATFORM_DIR) OWN_LEFS="$(OWN_LEFS) $(2)" \
   OWN_DEF=$(call own_results,$(1))/6_final.def OWN_SPEF=$(call own_results,$(1))/6_final.spef \
   OWN_LIBS="$(call own_libs,TT) $(OWN_MEMORY_LIBS) $(3)" OWN_RC=flow/scripts/wire_rc.tcl \
   OWN_SDC=constraints/$(1).sdc OWN_MODE=func OWN_MEMORIES="$(OWN_MEMORIES)" OWN_MEMORY_POWER="$(OWN_MEMORY_POWER)" \
-  OWN_BLOCK_POWER="$(4)" OWN_CELL_POWER=$(OWN_SIGNOFF_DIR)/$(1)/power/instances.tsv OWN_ACTIVITY=$(OWN_ACTIVITY) \
+  OWN_BLOCK_POWER="$(4)" OWN_CELL_POWER=$(OWN_SIGNOFF_DIR)/$(1)/power/instances.tsv \
+  OWN_VCD="$(call own_activity,vcd)" OWN_VCD_SCOPE="$(call own_activity,$(6)_scope)" \
+  OWN_VCD_WINDOW="$(call own_activity,window_ps)" \
   OWN_SUPPLIES="$(OWN_SUPPLIES)" OWN_SOURCES="$(5)" OWN_OUT=$(OWN_DIR)/ir/$(1) \
   $(call own_layout,scripts/own/ir_drop.tcl,$(OWN_DIR)/ir/$(1).log)
 own_ir_judge = python3 scripts/own/results.py --pending $(OWN_PENDING) --report $(OWN_DIR)/ir/$(1).report.txt ir \
   --name $(2) --folder $(OWN_DIR)/ir/$(1) --limits signoff/$(1).limits.toml \
   --command-report $(OWN_SIGNOFF_DIR)/$(1)/report.json --def-file $(call own_results,$(1))/6_final.def \
-  --layout-key $(call own_results,$(1))/6_final.def
+  --layout-key $(call own_results,$(1))/6_final.def \
+  --activity $(OWN_ACTIVITY_DIR)/activity.txt --netlist $(call own_results,$(1))/6_final.v
 
 own-ir: own-ir-engine own-ir-top
 
-# The engine is fed at its own supply pins.
-own-ir-engine-session:
+# The engine is fed at its own supply pins, and takes the activity of the copy that the recording dumped.
+own-ir-engine-session: $(OWN_ACTIVITY_DIR)/activity.txt
 	@rm -rf $(OWN_DIR)/ir/$(ENGINE) && mkdir -p $(OWN_DIR)/ir/$(ENGINE)
-	$(call own_ir_session,$(ENGINE))
+	$(call own_ir_session,$(ENGINE),,,,,block)
 
 own-ir-engine: own-ir-engine-session
 	$(call own_ir_judge,$(ENGINE),engine)
@@ -124,7 +139,7 @@ own-ir-top: own-ir-engine-session
 	  --out $(OWN_DIR)/ir/$(TOP)
 	$(call own_ir_session,$(TOP),$(OWN_ENGINE_VIEWS)/$(ENGINE).lef,$(OWN_ENGINE_VIEWS)/$(ENGINE)_tt.lib,\
 	  $(ENGINE) $$(awk '$$1 == "total_power_w" { print $$2 }' $(OWN_DIR)/ir/$(ENGINE)/figures.txt),\
-	  VDD $(OWN_DIR)/ir/$(TOP)/VDD.vsrc VSS $(OWN_DIR)/ir/$(TOP)/VSS.vsrc)
+	  VDD $(OWN_DIR)/ir/$(TOP)/VDD.vsrc VSS $(OWN_DIR)/ir/$(TOP)/VSS.vsrc,top)
 	$(call own_ir_judge,$(TOP),top)
 
 # each check against inputs that it must fail on

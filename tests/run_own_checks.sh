@@ -118,11 +118,14 @@ for case in $(ls -d $cases/ir/*/ | grep -v /base/); do
     out=$scratch/ir_$(basename "$case")
     memory_power="*u_cdf.g_bank* 0.002 * 0.001"
     [ -f "$case/memory_power" ] && memory_power=$(cat "$case/memory_power")
+    vcd_scope=bench/chip
+    [ -f "$case/vcd_scope" ] && vcd_scope=$(cat "$case/vcd_scope")
     PLATFORM_DIR=$platform OWN_LEFS="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/fakeram_256x64.lef" \
         OWN_DEF="$(pick "$case" $base chip.def)" OWN_SPEF="$(pick "$case" $base chip.spef)" \
         OWN_LIBS="$(libs TT | tr '\n' ' ') $platform/lib/NLDM/fakeram_256x64.lib" OWN_RC=flow/scripts/wire_rc.tcl \
         OWN_SDC="$(pick "$case" $base chip.sdc)" OWN_MODE=func OWN_MEMORIES=fakeram_256x64 OWN_MEMORY_POWER="$memory_power" \
-        OWN_BLOCK_POWER="" OWN_CELL_POWER="$(pick "$case" $base power.tsv)" OWN_ACTIVITY=0.1 \
+        OWN_BLOCK_POWER="" OWN_CELL_POWER="$(pick "$case" $base power.tsv)" \
+        OWN_VCD="$(pick "$case" $base chip.vcd)" OWN_VCD_SCOPE="$vcd_scope" OWN_VCD_WINDOW="0 9090" \
         OWN_SUPPLIES="VDD 0.7 VSS 0" OWN_SOURCES="" OWN_OUT=$out \
         session "$case" scripts/own/ir_drop.tcl "$out.log"
     verdict "$case" $? "$out.log"
@@ -136,7 +139,8 @@ for case in $(ls -d $cases/judge/*/); do
     case $name in
         flat_*) python3 scripts/own/results.py flat --session func_SS="$case" > "$log" 2>&1 ;;
         clocks_*) python3 scripts/own/results.py clocks --top chip --block part --session SS="$case" > "$log" 2>&1 ;;
-        ir_*) python3 scripts/own/results.py ir --name tiny --folder "$case" --limits signoff/hse_engine.limits.toml > "$log" 2>&1 ;;
+        ir_*) python3 scripts/own/results.py ir --name tiny --folder "$case" --limits signoff/hse_engine.limits.toml \
+            $(cat "$case/args" 2> /dev/null) > "$log" 2>&1 ;;
         *) echo "no check for the case $name" > "$log"; false ;;
     esac
     verdict "$case" $? "$log"

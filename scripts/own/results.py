@@ -9,6 +9,9 @@ from pathlib import Path
 
 # skew limit at engine ports
 BOUNDARY_SKEW_PS = 30.0
+# Below this share of annotated pins the activity is taken to be of another netlist or scope. A dump of the
+# netlist itself annotates every pin on a net.
+ANNOTATED_SHARE = 0.95
 
 
 class CheckError(Exception):
@@ -179,9 +182,28 @@ def digest(path):
     return sha.hexdigest()
 
 
+def activity_record(path):
+    """{key: [words]} of the recording's activity.txt."""
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"missing file {path}")
+    record = {}
+    for count, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) < 2:
+            raise CheckError(f"{path}:{count}: line not understood: {line[:80]}")
+        record.setdefault(words[0], []).append(words[1:])
+    for key in ("window_ps", "cycles", "top_scope", "block_scope", "block_copy", "netlist"):
+        if key not in record:
+            raise CheckError(f"{path} has no {key}")
+    return record
+
+
 def judge_ir(args):
     known = {"cell_power_source": 1, "cell_power_w": 1, "memory_power_w": 1, "block_power_w": 1,
-             "total_power_w": 1, "supply": 2, "stale_table": 2, "input_activity": 1}
+             "total_power_w": 1, "supply": 2, "stale_table": 2, "command_cell_power_w": 1, "activity_scope": 1,
+             "activity_window_ps": 2, "annotated_pins": 2, "annotated_register_pins": 2, "annotated_ports": 2,
+             "unannotated_example": 1}
     folder = Path(args.folder)
     figures = figures_of(folder, known)
     for key in ("cell_power_source", "cell_power_w", "total_power_w", "supply"):
@@ -209,16 +231,65 @@ def judge_ir(args):
         drops[net] = (100 * drop / rail, drop, worst)
         lines.append(f"{net}: {1000 * drop:.2f} mV, {100 * drop / rail:.3f}% of {rail:g} V, at {worst['Instance'].replace(chr(92), '')} "
                      f"({worst['X location']}, {worst['Y location']})")
+
+    # the activity must be the workload's, recorded on this netlist, with every register and port matched
+    faults = []
     source = figures["cell_power_source"][0][0]
-    if source not in ("table", "vectorless"):
-        raise CheckError(f"cell power source {source!r} not understood")
+    if source != "activity":
+        faults.append(f"cell power is from {source}, not from the workload's activity")
+    share = None
+    if all(key in figures for key in ("activity_scope", "annotated_pins", "annotated_register_pins",
+                                      "annotated_ports")):
+        counts = {key: [int(number(value, folder)) for value in figures[key][0]]
+                  for key in ("annotated_pins", "annotated_register_pins", "annotated_ports")}
+        pins, total = counts["annotated_pins"]
+        share = pins / total if total else 0.0
+        lines.append(f"activity of {figures['activity_scope'][0][0]}: {pins} of {total} pins annotated "
+                     f"({100 * share:.2f}%), register pins {counts['annotated_register_pins'][0]} of "
+                     f"{counts['annotated_register_pins'][1]}, ports {counts['annotated_ports'][0]} of "
+                     f"{counts['annotated_ports'][1]}; "
+                     + (f"the timer propagates the other {total - pins} from their drivers (such as "
+                        f"{figures.get('unannotated_example', [['unnamed']])[0][0]})" if pins < total
+                        else "none is left for the timer to propagate"))
+        for key, what in (("annotated_register_pins", "register pins"), ("annotated_ports", "ports")):
+            matched, count = counts[key]
+            if count == 0:
+                faults.append(f"the annotation report lists no {what}")
+            elif matched != count:
+                faults.append(f"{count - matched} of {count} {what} have no activity of their own")
+        if share < ANNOTATED_SHARE:
+            faults.append(f"only {100 * share:.1f}% of the pins are annotated, below {100 * ANNOTATED_SHARE:g}%")
+    elif source == "activity":
+        faults.append("the session gives no annotation figures")
+    if args.activity:
+        record = activity_record(args.activity)
+        scope = figures.get("activity_scope", [[""]])[0][0]
+        if scope not in (record["top_scope"][0][0], record["block_scope"][0][0]):
+            faults.append(f"the scope {scope or 'unstated'} is not one that {args.activity} recorded")
+        if figures.get("activity_window_ps", [None])[0] != record["window_ps"][0]:
+            faults.append(f"the session read another window than {args.activity} recorded")
+        netlist = Path(args.netlist) if args.netlist else None
+        if netlist is None or not netlist.is_file():
+            raise CheckError(f"missing file {args.netlist}")
+        if digest(netlist) not in [words[0] for words in record["netlist"]]:
+            faults.append(f"the activity was recorded on another netlist than {netlist}")
+        begin, end = (int(number(value, args.activity)) for value in record["window_ps"][0])
+        copy, symbols = record["block_copy"][0][:2]
+        lines.append(f"window {begin} to {end} ps, {record['cycles'][0][0]} cycles of the bench's rate window; "
+                     f"the block's activity is that of copy {copy}, {symbols} symbols coded in it")
+    else:
+        faults.append("no recording is named, so its netlist and window are unchecked")
+
     power = {key: number(figures[key][0][0], folder) * 1000 for key in
              ("cell_power_w", "memory_power_w", "block_power_w", "total_power_w") if key in figures}
-    how = "the sign-off command's own table of the workload" if source == "table" else \
-        f"a vectorless estimate at input activity {figures.get('input_activity', [['unstated']])[0][0]}"
-    if "stale_table" in figures:
-        how += f" (its table is of another layout: {figures['stale_table'][0][0]} instances differ)"
-    lines.append(f"power {power['total_power_w']:.2f} mW: cells {power['cell_power_w']:.2f} mW from {how}, memories "
+    if "command_cell_power_w" in figures:
+        watts = number(figures["command_cell_power_w"][0][0], folder)
+        table = f"the sign-off command's table gives {watts * 1000:.2f} mW"
+    elif "stale_table" in figures:
+        table = f"the sign-off command's table is of another layout ({figures['stale_table'][0][0]} instances differ)"
+    else:
+        table = "the sign-off command has no power table"
+    lines.append(f"power {power['total_power_w']:.2f} mW: cells {power['cell_power_w']:.2f} mW ({table}), memories "
                  f"{power.get('memory_power_w', 0):.2f} mW, blocks {power.get('block_power_w', 0):.2f} mW")
 
     beside = "the sign-off command has no IR figure"
@@ -235,11 +306,14 @@ def judge_ir(args):
             beside = f"the sign-off command's {float(value):.3f}% with the memories' Liberty power" + \
                      ("" if same else ", on another layout")
     net, (percent, drop, worst) = max(drops.items(), key=lambda item: item[1][0])
-    ok = percent <= limit
+    ok = percent <= limit and not faults
     detail = f"worst {percent:.3f}% ({1000 * drop:.2f} mV on {net}, at most {limit:g}%) at " \
-             f"{power['total_power_w']:.1f} mW; {beside}"
-    if source == "vectorless":
-        detail += "; cell power is a vectorless estimate"
+             f"{power['total_power_w']:.1f} mW"
+    if share is not None:
+        detail += f", {100 * share:.1f}% of pins annotated"
+    detail += f"; {beside}"
+    for fault in faults:
+        detail += f"; {fault}"
     return {f"ir_{args.name}": (ok, detail)}, lines
 
 
@@ -273,6 +347,8 @@ def main():
     ir.add_argument("--command-report", help="the sign-off command's report.json of the level")
     ir.add_argument("--def-file", default="", help="the layout that was analysed")
     ir.add_argument("--layout-key", default="", help="that layout's name among the command's inputs")
+    ir.add_argument("--activity", help="the recording's activity.txt")
+    ir.add_argument("--netlist", help="the netlist of the analysed layout")
     args = parser.parse_args()
     if args.check == "ir":
         args.keys = f"ir_{args.name}"

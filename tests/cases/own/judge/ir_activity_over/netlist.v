@@ -1,0 +1,3 @@
+module chip (clk);
+  input clk;
+endmodule
