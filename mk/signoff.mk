@@ -13,14 +13,77 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 
-# the views that chip integration takes
+# the views that chip integration takes, from the final routed database of each level
+HANDOFF_LEVELS := $(TOP) $(ENGINE)
+HANDOFF_MEMORY := fakeram_256x64
+HANDOFF_PYTHON ?= $(PYTHON_EXE)
+handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
+HANDOFF_KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF.$(HANDOFF_MEMORY))
+HANDOFF_MACRO_LIBS.$(ENGINE) = $(MACRO_LIB.$(HANDOFF_MEMORY))
+HANDOFF_MACRO_LIBS.$(TOP) = $(HANDOFF)/$(ENGINE)_ss.lib
+HANDOFF_MACRO_LEFS.$(ENGINE) :=
+HANDOFF_MACRO_LEFS.$(TOP) = $(HANDOFF)/$(ENGINE).lef
+HANDOFF_SUPPLY_LAYER.$(ENGINE) := M7
+HANDOFF_SUPPLY_LAYER.$(TOP) := M9
+
+# $(call handoff_check,name,command): a read-back check that writes logs/read_NAME.log, and fails the hand-off
+# after the other checks have run
+handoff_check = $(2) || { failed=1; grep -q "^FAIL" $(HANDOFF)/logs/read_$(1).log 2> /dev/null \
+  || echo "FAIL $(1): stopped, see logs/read_$(1).log" >> $(HANDOFF)/logs/read_$(1).log; };
+
 handoff: flow
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(call results,$(TOP))/6_final.gds $(HANDOFF)/$(TOP).gds
-	cp $(call results,$(ENGINE))/6_final.gds $(HANDOFF)/$(ENGINE).gds
-	$(foreach level,$(ENGINE) $(TOP),cp $(call results,$(level))/6_final.v $(HANDOFF)/$(level).v$(newline))
-	$(foreach level,$(ENGINE) $(TOP),cp $(call results,$(level))/6_final.spef $(HANDOFF)/$(level).spef$(newline))
-	$(foreach level,$(ENGINE) $(TOP),cp $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_*.lib $(HANDOFF)/$(newline))
-	cp constraints/$(ENGINE).sdc constraints/$(TOP).sdc $(HANDOFF)/
-	cp flow/scripts/top_pins.tcl $(HANDOFF)/$(TOP)_pin_order.tcl
-	@ls $(HANDOFF)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+
+# layouts, abstracts, timing models and parasitics as the flow wrote them
+	$(foreach level,$(HANDOFF_LEVELS),cp $(call results,$(level))/6_final.gds $(HANDOFF)/$(level).gds$(newline))
+	$(foreach level,$(HANDOFF_LEVELS),cp $(call results,$(level))/6_final.spef $(HANDOFF)/$(level).spef$(newline))
+	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/views/$(level).lef \
+	  $(foreach corner,ss tt ff,$(BUILD)/$(level)/views/$(level)_$(corner).lib) $(HANDOFF)/$(newline))
+
+# netlists with and without the physical-only cells
+	$(foreach level,$(HANDOFF_LEVELS),HANDOFF_DESIGN=$(level) HANDOFF_DB=$(call results,$(level))/6_final.odb \
+	  HANDOFF_OUT=$(HANDOFF) HANDOFF_PHYSICAL_LIST=$(HANDOFF)/logs/$(level)_physical_only.tsv \
+	  $(call layout_script,scripts/handoff/netlists.tcl,$(HANDOFF)/logs/netlists_$(level).log)$(newline))
+
+# constraints of each mode, as the timer reads the project's on the final layout
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,HANDOFF_DESIGN=$(level) HANDOFF_MODE=$(mode) \
+	  HANDOFF_SDC=constraints/$(level).sdc HANDOFF_LIBS="$(call handoff_libs,SS) $(HANDOFF_MACRO_LIBS.$(level))" \
+	  HANDOFF_DB=$(call results,$(level))/6_final.odb HANDOFF_SPEF=$(call results,$(level))/6_final.spef \
+	  HANDOFF_OUT=$(HANDOFF)/$(level)_$(mode).sdc \
+	  $(call layout_script,scripts/handoff/mode_sdc.tcl,$(HANDOFF)/logs/sdc_$(level)_$(mode).log)$(newline)))
+
+# read-back of every view, the pin order and the memory map against the documents
+	@failed=0; \
+	$(call handoff_check,gds,$(HANDOFF_PYTHON) scripts/handoff/read_gds.py \
+	  --layout $(TOP) $(HANDOFF)/$(TOP).gds $(call results,$(TOP))/6_final.def $(call results,$(ENGINE))/6_final.def \
+	  --layout $(ENGINE) $(HANDOFF)/$(ENGINE).gds $(call results,$(ENGINE))/6_final.def \
+	  --no-layout $(HANDOFF_MEMORY) --same $(ENGINE) > $(HANDOFF)/logs/read_gds.log 2>&1) \
+	$(call handoff_check,abstracts,python3 scripts/handoff/check_views.py --folder $(HANDOFF) \
+	  $(foreach level,$(HANDOFF_LEVELS),--block $(level) $(call results,$(level))/6_final.def $(HANDOFF_SUPPLY_LAYER.$(level))) \
+	  > $(HANDOFF)/logs/read_abstracts.log 2>&1) \
+	$(foreach corner,ss tt ff,$(call handoff_check,views_$(corner),HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(corner) \
+	  HANDOFF_BLOCKS="$(ENGINE) $(TOP)" HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
+	  $(call layout_script,scripts/handoff/read_views.tcl,$(HANDOFF)/logs/read_views_$(corner).log))) \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,physical_$(level),HANDOFF_DESIGN=$(level) \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(level)_physical.v HANDOFF_DEF=$(call results,$(level))/6_final.def \
+	  HANDOFF_LEFS="$(HANDOFF_KIT_LEFS) $(HANDOFF_MACRO_LEFS.$(level))" \
+	  $(call layout_script,scripts/handoff/read_physical.tcl,$(HANDOFF)/logs/read_physical_$(level).log))) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(call handoff_check,timing_$(level)_$(mode),\
+	  HANDOFF_DESIGN=$(level) HANDOFF_MODE=$(mode) HANDOFF_SDC=$(HANDOFF)/$(level)_$(mode).sdc \
+	  HANDOFF_LIBS="$(call handoff_libs,SS) $(HANDOFF_MACRO_LIBS.$(level))" HANDOFF_NETLIST=$(HANDOFF)/$(level).v \
+	  HANDOFF_SPEF=$(HANDOFF)/$(level).spef HANDOFF_MEMORY=$(if $(filter $(ENGINE),$(level)),$(HANDOFF_MEMORY)) \
+	  $(call layout_script,scripts/handoff/read_timing.tcl,$(HANDOFF)/logs/read_timing_$(level)_$(mode).log)))) \
+	$(call handoff_check,pin_order,python3 scripts/handoff/pin_order.py --def-file $(call results,$(TOP))/6_final.def \
+	  --csv $(HANDOFF)/$(TOP)_pin_order.csv --doc doc/integration.rst > $(HANDOFF)/logs/read_pin_order.log 2>&1) \
+	$(call handoff_check,memories,python3 scripts/handoff/memories.py --engine-netlist $(HANDOFF)/$(ENGINE).v \
+	  --top-netlist $(HANDOFF)/$(TOP).v --top $(TOP) --csv $(HANDOFF)/$(TOP)_memories.csv --doc doc/memory_map.rst \
+	  > $(HANDOFF)/logs/read_memories.log 2>&1) \
+	grep -h "^\(PASS\|FAIL\|note:\)" $(HANDOFF)/logs/read_*.log > $(HANDOFF)/read_back.txt; \
+	python3 scripts/handoff/listing.py --folder $(HANDOFF) --levels $(TOP) $(ENGINE) --memory $(HANDOFF_MEMORY) \
+	  --physical $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/logs/$(level)_physical_only.tsv) \
+	  --source "$(BUILD)/LEVEL/results/asap7/LEVEL/base" || failed=1; \
+	cat $(HANDOFF)/read_back.txt; \
+	echo "$$(grep -c "^PASS" $(HANDOFF)/read_back.txt) passed, $$(grep -c "^FAIL" $(HANDOFF)/read_back.txt) failed"; \
+	exit $$failed
