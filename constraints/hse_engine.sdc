@@ -15,8 +15,10 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # scan enable
 if {$mode eq "func"} {
+    # capture is timed with scan_en low
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
+    # shift is timed with scan_en high
     set_case_analysis 1 [get_ports scan_en]
 } else {
     # scan_en switches only between shift and capture, at the shift clock, so its paths get ten core cycles
