@@ -140,7 +140,7 @@ VIEW_LIBS.$(ENGINE) = $(foreach m,$(MACROS.$(ENGINE)),$(MACRO_LIB.$(m)))
 FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macros.tcl \
   flow/scripts/engine_grid.tcl flow/scripts/engine_pins.tcl flow/scripts/scan_swap.tcl
 PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl
-CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl
+CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl
 ROUTE_INPUTS.$(ENGINE) := flow/scripts/repair_routed.tcl
 FINAL_INPUTS.$(ENGINE) :=
 $(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE).json))
@@ -153,8 +153,8 @@ FLOORPLAN_DEPS.$(TOP) := $(BUILD)/$(ENGINE)/views.done
 FLOORPLAN_INPUTS.$(TOP) := flow/scripts/wire_rc.tcl flow/scripts/top_macros.tcl \
   flow/scripts/top_grid.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl \
   $(addprefix $(BUILD)/$(ENGINE)/views/$(ENGINE),.lef _ss.lib _ff.lib)
-PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/edge_registers.tcl flow/scripts/scan_stitch.tcl
-CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl
+PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/strip_join.tcl flow/scripts/edge_registers.tcl flow/scripts/scan_stitch.tcl
+CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl
 ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/repair_routed.tcl flow/scripts/engine_clocks.tcl \
   flow/scripts/edge_registers.tcl $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock
 FINAL_INPUTS.$(TOP) := $(call results,$(ENGINE))/6_final.gds

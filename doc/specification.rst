@@ -442,11 +442,12 @@ Area
      - 30,440
 
 Utilization is the whole block's standard-cell and memory area, summed flat over
-both levels, over the top's core. It is 62% at RTL freeze, so the core needs
-49,100 um2, which at 3:2 is 271 x 181 um. The first estimate of the outline is
-276 x 180 um (aspect 1.53, 61.3% full), which is four engine slots and a north
-band as derived below. The outline is fixed at RTL freeze from the synthesized
-area.
+both levels, over the top's core. It is 62% at RTL freeze. At the freeze the
+placed cells and memories of both levels took about 32,150 um2, so the core
+needs 51,850 um2. With the core margins below, the die is held to 52,100 to
+53,800 um2 (61% to 63%), and at 3:2 with the north edge long that is about
+282 x 188 um. The plan above (30,440 um2) came before synthesis. The outline
+is four engine slots and a north band, sized as follows.
 
 Engine slot
 ~~~~~~~~~~~
@@ -454,11 +455,12 @@ Engine slot
 Inside an engine the six memories stand in two columns against its west and
 east edges, with their pins facing the centre. A column is three memories high
 with a 2 um halo between them, which is 3 x 42.0 + 2 x 2 = 130 um, and 16.72 +
-2 = 18.72 um wide with the halo on its pin side. The slot is sized so that the
-engine's synthesized cells fill no more than 60% of the area beside the memory
-columns. That needs 2,787 / 0.6 = 4,645 um2 beside two columns of 2,434 um2,
-which is 9,512 um2. A slot of 68 x 140 um holds 9,520 um2 and leaves 4,653 um2
-beside the columns (59.9% full).
+2 = 18.72 um wide with the halo on its pin side. In front of the pins a
+1.4 um channel is kept free of other cells for the memories' hold buffers.
+The first outline, 68.3 um wide, left 28.1 um between the channels, where the
+placed engine stood at about 75% local density and its global route
+overflowed. The slot is 1.73 um wider (four M5 pin pitches of 0.432 um), which
+gives 29.8 um between the channels and 241 um2 more area beside the columns.
 
 .. list-table::
    :header-rows: 1
@@ -476,16 +478,12 @@ beside the columns (59.9% full).
    * - north end
      - sequencer, context builder, port registers
 
-Each memory keeps a 2 um halo and, in front of its pins, a channel for about
-five hold buffers on each of its 74 inputs, because the memory needs 50 ps of
-hold at every corner. The hold buffers add about 65 um2 to each column's
-channel, and the clock tree and timing repair add more. These come on top of
-the 60%. The 10 um between the columns' north ends and the slot's north edge
-hold the port registers.
+The memory needs 50 ps of hold at every corner, so each of its 74 inputs takes
+a few hold buffers in the channel in front of its pins. The 9.3 um between the
+columns' north ends and the slot's north edge hold the port registers.
 
 Every engine pin is on its north edge. The engine has 406 inputs and 238
-outputs, 644 pins on 68 um. At one pin on every second M5 track the edge holds
-708, so the pins take 91% of it.
+outputs, 644 pins on 70 um, at most one on every second M5 track.
 
 North band
 ~~~~~~~~~~
@@ -512,14 +510,23 @@ per um are usable.
    * - 40 um
      - 1,094
      - 47%
+   * - 44.8 um
+     - 1,223
+     - 42%
 
-The band is sized so that the crossing buses take no more than half of the
-usable tracks, because each engine's own signals (output words, status,
-credits and scan, 126 wires) and the band's local wiring share the rest. Half
-the tracks need 38 um, so the band is 40 um high and the slots 140 um. The
-record bus, the load data and the save data have one register stage over each
-engine, and status is read one 32-bit word at a time over the narrow ``st_``
-ports, so no wide status bus crosses the band.
+The band was first sized so that the crossing buses take no more than half of
+the usable tracks (40 um), because each engine's own signals (output words,
+status, credits and scan, 126 wires) and the band's local wiring share the
+rest. The first layouts overflowed along the band's south edge, over the
+engines' pin rows, so the area that the outline gained at the freeze went
+there. The band is 44.8 um high. Status is read one 32-bit word at a time over
+the narrow ``st_`` ports, so no wide status bus crosses the band.
+
+The registers that face an engine are held to a strip of the band, 14 um
+high, above that engine's pins. The legalizer keeps every other cell out of a
+strip, so the pin rows carry only these registers, their repair buffers and
+their wires. About 540 registers face each engine, about 240 um2, which fill a
+strip of 70 x 14 um to a quarter and leave room for the buffers.
 
 .. list-table::
    :header-rows: 1
@@ -529,17 +536,17 @@ ports, so no wide status bus crosses the band.
      - size
    * - north band
      - full width
-     - 276 x 40 um
+     - 279.9 x 44.8 um
    * - engine slots
      - four columns below the band, west to east, orientation ``R0``
-     - 68 x 140 um each
-   * - margin
-     - west and east ends of the slot row
-     - 2 um each
+     - 69.984 x 140.4 um each
+   * - core margin
+     - every edge of the die
+     - 1.296 um west and east, 1.08 um south and north
 
-The flow rounds these sizes to the placement grid. The engine is 68.04 x
-140.4 um, and the top's outline is 275.6 x 183.6 um with a core margin of about
-1 um.
+The sizes are multiples of the placement grid (rows of 0.27 um, sites of
+0.054 um, M5 pin pitch of 0.048 um). The top's outline is 282.528 x 187.38 um,
+52,940 um2 with an aspect of 1.51.
 
 All wide interfaces sit on the north edge in the pin order of the encoder
 channel, which Integration, Pins gives. The ring and its clock and reset sit

@@ -8,8 +8,8 @@ from pathlib import Path
 
 # targets
 UTILIZATION_PCT = 62.0
-# Repair and taps add cells after the outline is frozen, so the placed figure may drift this far from the target.
-UTILIZATION_TOLERANCE_PCT = 3.0
+# repair and taps add cells after the outline is frozen, so placed utilization may drift this far
+UTILIZATION_TOLERANCE_PCT = 1.0
 HALO_UM = 2.0
 SLVT_MAX_PCT = 25.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]

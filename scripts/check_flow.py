@@ -76,7 +76,24 @@ def judge(design, folder):
         else:
             results.append((f"flow_{design}_drc", value == 0, f"{value:g} router violations ({name})"))
         results.append(unrouted(design, folder))
+    if found[-1][0] >= STAGES.index("global route"):
+        results.append(overflow(design, folder))
     return results
+
+
+def overflow(design, folder):
+    """Overflow in the first global route's final congestion report, before any repair or detailed routing."""
+    logs = sorted(Path(folder).glob(f"logs/*/{design}/base/5_1_grt.log"))
+    if not logs:
+        return (f"flow_{design}_overflow", False, f"cannot run: no global-route log under {folder}/logs")
+    text = logs[0].read_text()
+    report = text.find("Final congestion report")
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", text[report:], re.M) if report >= 0 else None
+    if not total:
+        return (f"flow_{design}_overflow", False, f"cannot run: no total in the final congestion report of {logs[0].name}")
+    count = int(total[3])
+    return (f"flow_{design}_overflow", count == 0,
+            f"{count} tracks of overflow after the first global route ({total[1]} horizontal, {total[2]} vertical; {logs[0].name})")
 
 
 def unrouted(design, folder):

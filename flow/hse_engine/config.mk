@@ -26,8 +26,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DF
 export SLVT_CELLS = *_SL
 
 # floorplan
-export DIE_AREA = 0 0 68.256 140.4
-export CORE_AREA = 0.54 0.54 67.716 139.86
+export DIE_AREA = 0 0 69.984 140.4
+export CORE_AREA = 0.54 0.54 69.444 139.86
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -40,6 +40,7 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.62
+export GLOBAL_PLACEMENT_ARGS = -routability_inflation_ratio_coef 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
 
@@ -49,11 +50,11 @@ export CLOCK_DETACHED_MACROS = $(DESIGN_MACROS)
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
-export ROUTED_HOLD_MARGIN = 12
+export ROUTED_HOLD_MARGIN = 3
 export ECO_HOLD_MARGIN = 5

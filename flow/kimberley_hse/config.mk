@@ -27,8 +27,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DF
 export SLVT_CELLS = *_SL
 
 # floorplan
-export DIE_AREA = 0 0 275.616 183.6
-export CORE_AREA = 1.296 1.08 274.32 182.52
+export DIE_AREA = 0 0 282.528 187.38
+export CORE_AREA = 1.296 1.08 281.232 186.3
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 0 0.54
 export MACRO_ROWS_HALO_X = 0
@@ -40,10 +40,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # placement
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.40
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
-export ENGINE_STRIP_HEIGHT = 10
+export ENGINE_STRIP_HEIGHT = 14
 export ENGINE_EDGE_DEPTH = 3
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/strip_join.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = $(foreach bit,0 1 2 3 4,clk $(shell expr 4 \* $(ENGINES) + $(bit))) ring_clk $(shell expr 4 \* $(ENGINES) + 5)
 
@@ -51,7 +52,7 @@ export SCAN_CHAINS = $(foreach bit,0 1 2 3 4,clk $(shell expr 4 \* $(ENGINES) + 
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 4
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -59,7 +60,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
 export BAND_LAYER_ADJUSTMENT = 0.15
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
-export ROUTED_HOLD_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 3
 export ECO_HOLD_MARGIN = 5
 export ENGINE_CLOCK_FILE = $(ENGINE_VIEWS)/hse_engine_ss.clock
 export ENGINE_CLOCK_GATE_CELLS = $(foreach size,2 3 4 5,$(foreach vt,R L,ICGx$(size)_ASAP7_75t_$(vt)))

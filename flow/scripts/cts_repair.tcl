@@ -92,6 +92,8 @@ estimate_parasitics -placement
 # repair with SLVT, allowed only here
 unset_dont_use $::env(SLVT_CELLS)
 repair_timing_helper
+
+source [file join [file dirname [info script]] strip_join.tcl]
 detailed_placement
 check_placement -verbose
 

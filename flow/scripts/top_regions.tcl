@@ -3,8 +3,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] edge_registers.tcl]
 
-# Every top register that faces an engine is held to a strip of the band right above that engine, so that the
-# register stands at the pins it serves. Other cells may share the strip.
+# registers facing an engine are held to a strip of the band above it. the legalizer keeps other cells out of
+# the strip, which leaves the engine's pin rows to these registers and their wires
 set strip $::env(ENGINE_STRIP_HEIGHT)
 foreach engine [$block getInsts] {
   if {[[$engine getMaster] getType] ne "BLOCK"} {
