@@ -112,3 +112,54 @@ A second review of the fixed plan found four more cases.
      - medium
      - Settled. A core reset invalidates the core's copy of the configuration, and ``mi_ready`` stays low until a new commit arrives over the ring.
      - ``+test=reset_core`` and ``+test=ring``
+
+Release review
+--------------
+
+This review was of the layout and the hand-off of the release. A finding is
+low where it touches only how the files read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - The layout of record (275.6 x 183.6 um) stood at 64.9% flat utilization against the specification's 62%, and the floorplan check passed it because it accepted 62 +- 3 points.
+     - medium
+     - The floorplan check accepts 1 point. The outline is 282.528 x 187.38 um (52,940 um2), with each engine slot 1.73 um wider and the north band 3.8 um taller.
+     - The floorplan check in CI (61.3% on the current layout), and the run record Outline at 62% and overflow before detailed routing.
+   * - V2
+     - DRC rule V5.M5.EN.1 fails at the south ends of the engine's 24 nm M5 straps over the memories' halos. Where the grid trims such a strap back to its bar via to M6, the cut has no M5 enclosure. The deck samples windows, so the engine's own sign-off run missed the fault and the top's found it once, in ``engine_slot[3]``.
+     - high
+     - The thin straps stand only between the halos of the two memory columns, which the grid script finds by query.
+     - DRC in the sign-off runs of both levels, and the reading of every strap end in the run record Strap ends.
+   * - V3
+     - The first global route overflowed before detailed routing, by 8 tracks in the engine's centre and 52 along the engines' pin rows at the top.
+     - medium
+     - The outline grew where the reports showed it short (V1). The engine's placement swells cells in congested areas. The top's registers that face an engine stand in a strip 14 um high, which the repair buffers at the engine's pins join. The top keeps 3 tracks, which stay listed in ``signoff/pending``.
+     - The flow-results check in CI (overflow after the first global route), and the run record Outline at 62% and overflow before detailed routing.
+   * - V4
+     - Hold repair added 1,628 buffers at the top before routing, up to nine of them on one CDF input path, which then held 77 to 85 ps of hold slack at FF. Repair margins of 8 to 15 ps were stacked on the 10 ps hold uncertainty.
+     - medium
+     - The margins follow the measured difference between the flow's final hold and sign-off's. They are 5 ps before routing and 3 ps after in the engine, and 4 ps and 3 ps at the top. The hold report gives each level's hold buffers by class (``make hold-report``).
+     - The hold report, and the run record Hold margins.
+   * - V5
+     - The testbench notes did not list the mutants that survived, and two branches of ``hse_rc`` were never taken.
+     - medium
+     - Every surviving mutant is listed with a directed case that kills it, or with the reason why no legal input can reveal it. Coverage and mutants run in CI.
+     - The testbench notes (Top-level testbench), and CI's bench steps.
+   * - V6
+     - The hand-off constraints took the mode from an environment variable and sourced a Tcl file installed with the sign-off command, so they could not be read on their own.
+     - medium
+     - ``make handoff`` writes one plain SDC for each mode and level from the final layout.
+     - The hand-off read-back, which reads each SDC on its netlist and finds every object that it names.
+   * - V7
+     - Comments in the constraints and flow scripts ran to paragraphs of capitalized prose.
+     - low
+     - The comments are cut to labels and short reasons in lower case, with no code changed.
+     - Reading.
