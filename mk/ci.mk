@@ -47,12 +47,12 @@ ci-datapath:
 ci-floorplan-cases:
 	tests/run_floorplan.sh
 
-# bench and mutants on the RTL, at each level
+# bench, mutants and coverage on the RTL, at each level
 ci-bench-engine:
-	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --only lock,design,bench,mutants
+	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-engine
 
 ci-bench-top:
-	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --only lock,design,bench,mutants
+	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff-top
 
 # flow at full size, as far as it goes
 ci-flow:
@@ -64,17 +64,17 @@ ci-flow-results:
 
 # legal placement, macros and supply connections of each final layout
 ci-layout-engine:
-	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --only placement,grid,macros
+	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --only placement,grid,macros --out $(CI_DIR)/layout-engine
 
 ci-layout-top:
-	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --only placement,grid,macros
+	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --only placement,grid,macros --out $(CI_DIR)/layout-top
 
 # constraints and taps on each placed level
 ci-early-engine:
-	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --early $(CI_ENGINE_DEF)
+	signoff run signoff/hse_engine.toml -j $(CI_JOBS) --early $(CI_ENGINE_DEF) --out $(CI_DIR)/early-engine
 
 ci-early-top:
-	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --early $(CI_TOP_DEF)
+	signoff run signoff/kimberley_hse.toml -j $(CI_JOBS) --early $(CI_TOP_DEF) --out $(CI_DIR)/early-top
 
 # the last netlist of the flow against the RTL
 ci-equivalence:

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import sys
@@ -551,6 +552,114 @@ def case_burst(summary):
     write_case("burst", cfg, stream, memory, summary)
 
 
+# With the stream stopped, an engine's coded words fill its 256-word output buffer and the
+# merger's two slots and output and skid registers, four words each.
+HELD_WORDS = 264
+# bytes that the packing window and the held byte take once every word is out
+WINDOW_BYTES = 17
+# The coder drains a 0xFF run into the window only once a word has left it, so the last values
+# of such a tile hold no 0xFF.
+CLEAN_VALUES = 24
+
+
+class EndingCoder(CostlyCoder):
+    """Costly values while costly is set; then each symbol takes the costly value at the
+    rate costly_share and the most likely value otherwise, for small steps in the length."""
+
+    def __init__(self, rows, rng):
+        super().__init__(rows)
+        self.random = rng
+        self.costly = True
+        self.costly_share = 0.0
+
+    def choose(self, cdf, n, value, allowed):
+        if self.costly or self.random.random() < self.costly_share:
+            return super().choose(cdf, n, value, allowed)
+        choices = list(allowed if allowed is not None else range(n))
+        return max(choices, key=lambda s: ((model.PROB_TOP if s == 0 else cdf[s - 1])
+                                           - (0 if s == n - 1 else cdf[s]), -s))
+
+
+def ending_length(encoder, earlier=0):
+    """Bytes of the tile if it ended now, and whether its last values hold no 0xFF. earlier
+    counts the values taken off the encoder to speed up its copies."""
+    coded = encoder.coder.encoder
+    trial = model.RangeEncoder()
+    trial.low, trial.rng, trial.cnt = coded.low, coded.rng, coded.cnt
+    trial.values = coded.values[-CLEAN_VALUES:]
+    earlier += len(coded.values) - len(trial.values)
+    values = trial.flush()
+    return earlier + len(values), 0xFF not in values[-CLEAN_VALUES:]
+
+
+def copy_encoder(encoder):
+    """A copy that codes on independently; the blocks coded so far are shared."""
+    trial = copy.copy(encoder)
+    trial.blocks = list(encoder.blocks)
+    trial.context = copy.deepcopy(encoder.context)
+    trial.coder = copy.copy(encoder.coder)
+    trial.coder.cdfs = [list(cdf) for cdf in encoder.coder.cdfs]
+    trial.coder.encoder = copy.copy(encoder.coder.encoder)
+    trial.coder.encoder.values = list(encoder.coder.encoder.values)
+    return trial
+
+
+def tile_of_length(rng, cfg, width, rows, length):
+    """Blocks of costly values, then superblocks of mostly likely values until the tile codes
+    exactly length bytes, with no 0xFF among its last values."""
+    coder = EndingCoder(rows, rng)
+    encoder = model.TileEncoder(width, rows, cfg, coder=coder)
+    while ending_length(encoder)[0] < length - 80:
+        for shape in model.superblock_shapes(rng, SPLIT_MORE):
+            encoder.block(model.random_block(rng, shape, cfg, {"palette": 0.0}))
+            if ending_length(encoder)[0] >= length - 80:
+                break
+    coder.costly = False
+    earlier = len(coder.encoder.values) - CLEAN_VALUES
+    del coder.encoder.values[:earlier]
+    costly_part = encoder
+    for _ in range(100):
+        encoder = copy_encoder(costly_part)
+        for _ in range(400):
+            count, clean = ending_length(encoder, earlier)
+            if count == length and clean:
+                return encoder.blocks
+            if count >= length:
+                break
+            trial = copy_encoder(encoder)
+            trial.coder.costly_share = rng.choice((0.0, 0.0, 0.05, 0.2))
+            for shape in model.superblock_shapes(rng, SPLIT_MORE):
+                trial.block(model.random_block(rng, shape, cfg, {"palette": 0.0}))
+            if ending_length(trial, earlier)[0] <= length:
+                encoder = trial
+    raise AssertionError("no tile of %d bytes found, last %d" % (length, count))
+
+
+def case_stallend(summary):
+    rng = random.Random(114)
+    cfg = INTRA_SEG
+
+    # Each tile codes the bytes that the stopped output path holds, a few beats more that the
+    # testbench lets through, and the bytes that then fill the packing window, so that its tile
+    # end meets a full window. Rows with all but one or two values near zero and the costliest
+    # values keep the symbols per byte low.
+    memory = {}
+    tiles = []
+    for index, (width, beats) in enumerate(((2, 2), (1, 3), (3, 4), (4, 5))):
+        rows = model.random_rows(rng, extremes=1.0, high_counts=1.0)
+        model.store_rows(memory, set_address(index), rows)
+        length = 8 * (HELD_WORDS + 2 * beats) + WINDOW_BYTES
+        blocks = tile_of_length(rng, cfg, width, rows, length)
+        tiles.append(Tile(48 + index, set_address(index), set_address(4 + index), width, blocks, cfg))
+
+    # the tiles open at once and then take turns at the port, as in burst
+    stream = [tile.start() for tile in tiles]
+    for tile in tiles:
+        stream.extend((tile.tag, record) for record in tile.records)
+        stream.append(tile.end())
+    write_case("stallend", cfg, stream, memory, summary)
+
+
 def case_handover(summary):
     rng = random.Random(113)
     cfg = INTER_SEG
@@ -602,6 +711,7 @@ def main():
     case_intra(summary)
     case_burst(summary)
     case_handover(summary)
+    case_stallend(summary)
     print("%-10s %8s %8s %8s %8s" % ("case", "records", "symbols", "bytes", "tiles"))
     for name, records, symbols, count, packets, run in summary:
         print("%-10s %8d %8d %8d %8d" % (name, records, symbols, count, packets))
