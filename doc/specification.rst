@@ -637,13 +637,13 @@ rules at every port. Its runs:
    * - ``+test=random``
      - random tiles one and two superblocks wide with random back-pressure on every channel
    * - ``+test=reset_core``
-     - ``rst_n`` alone in mid-burst on every AXI4 channel and mid-packet on the stream, with one engine idle and one busy, then an ``mi`` access in the first cycle after the reset and the whole case again
+     - ``rst_n`` alone in mid-burst on every AXI4 channel and mid-packet on the stream, with one engine idle and one busy, then an ``mi`` access in the first cycle after the reset and the whole case again; then a core reset at each of the 32 cycles after a tile's load
    * - ``+test=reset_ring``
      - ``ring_rst_n`` alone in mid-traffic, the core coding on with its committed configuration, a ring access in the first cycle after the reset
    * - ``+test=ring``
      - every register and status word, packets for other blocks, and a core reset without a new commit
    * - ``+test=carry``
-     - long runs of 0xFF bytes and carries into them
+     - long runs of 0xFF bytes and carries into them, an output buffer filled by a stopped stream, and a tile end at a full packing window
    * - ``+test=tiles5``
      - ``ENGINES`` + 1 tile starts, the waiting start counted
    * - ``+test=frames``

@@ -204,6 +204,76 @@ estimate.
      - 0
      - 4,503
      - Band congestion
+   * - e9
+     - ``hse_engine``
+     - views
+     - -1.3
+     - not recorded
+     - +14.4
+     - 2
+     - 0
+     - not recorded
+     - Strap ends
+   * - t11
+     - ``kimberley_hse``
+     - views
+     - +49.6
+     - 0
+     - +8.9
+     - 74
+     - 0
+     - not recorded
+     - Outline at 62% and overflow before detailed routing
+   * - e10
+     - ``hse_engine``
+     - views
+     - +19.9
+     - 0
+     - +8.3
+     - 2
+     - 0
+     - not recorded
+     - Hold margins
+   * - t12
+     - ``kimberley_hse``
+     - GDS
+     - not recorded
+     - not recorded
+     - not recorded
+     - 50
+     - 0
+     - not recorded
+     - Hold margins
+   * - e11
+     - ``hse_engine``
+     - views
+     - +15.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 2,869
+     - Outline at 62% and overflow before detailed routing
+   * - t13
+     - ``kimberley_hse``
+     - GDS
+     - +33.6
+     - 0
+     - +7.7
+     - 17
+     - 0
+     - not recorded
+     - Outline at 62% and overflow before detailed routing
+   * - t14
+     - ``kimberley_hse``
+     - views
+     - +52.7
+     - 0
+     - +4.1
+     - 3
+     - 0
+     - 4,574
+     - Outline at 62% and overflow before detailed routing
 
 Slack of the same runs at the earlier stages, against the target of -45 ps
 before routing:

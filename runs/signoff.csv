@@ -4,18 +4,18 @@ hse_engine,bench_first_symbol_cycles,7
 hse_engine,bench_line_buffer_stall_cycles,462
 hse_engine,bench_sym_per_kcycle,1999
 hse_engine,bench_unequal_sym_per_kcycle,796
-hse_engine,cell_area_um2,2873.56
-hse_engine,core_area_um2,9358.96
-hse_engine,die_area_um2,9583.14
+hse_engine,cell_area_um2,2830.52
+hse_engine,core_area_um2,9599.71
+hse_engine,die_area_um2,9825.75
 hse_engine,excepted_endpoints,0
 hse_engine,exceptions,2
-hse_engine,hold_slack_ns,0.009518
+hse_engine,hold_slack_ns,0.002346
 hse_engine,period_ns,0.909
-hse_engine,power_mw,20.9058
-hse_engine,setup_slack_ns,0.017486
+hse_engine,power_mw,20.7507
+hse_engine,setup_slack_ns,0.01624
 hse_engine,synth_cells,15033
 hse_engine,timed_endpoints,17446
-hse_engine,wire_length_um,126537
+hse_engine,wire_length_um,128725
 kimberley_hse,bench_engines,4
 kimberley_hse,bench_first_symbol_cycles,7
 kimberley_hse,bench_line_buffer_stall_cycles,462
