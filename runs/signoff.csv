@@ -21,18 +21,18 @@ kimberley_hse,bench_first_symbol_cycles,7
 kimberley_hse,bench_line_buffer_stall_cycles,462
 kimberley_hse,bench_sym_per_kcycle,1999
 kimberley_hse,bench_unequal_sym_per_kcycle,796
-kimberley_hse,cell_area_um2,4472.41
-kimberley_hse,core_area_um2,11057.5
-kimberley_hse,die_area_um2,50603.1
-kimberley_hse,die_aspect,1.50118
+kimberley_hse,cell_area_um2,4537.35
+kimberley_hse,core_area_um2,12395.6
+kimberley_hse,die_area_um2,52940.1
+kimberley_hse,die_aspect,1.50778
 kimberley_hse,excepted_endpoints,192
 kimberley_hse,exceptions,6
-kimberley_hse,hold_slack_ns,0.006884
+kimberley_hse,hold_slack_ns,0.004517
 kimberley_hse,max_delays_ns,0.909
 kimberley_hse,period_ns,0.909
-kimberley_hse,power_mw,90.5831
-kimberley_hse,setup_slack_ns,0.059967
+kimberley_hse,power_mw,89.8619
+kimberley_hse,setup_slack_ns,0.053373
 kimberley_hse,sym_per_kcycle_per_engine,499.75
 kimberley_hse,synth_cells,18786
 kimberley_hse,timed_endpoints,35030
-kimberley_hse,wire_length_um,325306
+kimberley_hse,wire_length_um,328461

@@ -42,6 +42,16 @@ its figures instead of comparing them.
      -
      -
      - 8 min 25 s
+   * - e9-s1
+     - FAIL
+     - ``slack``, ``exceptions``, ``record``
+     -
+     - not recorded
+   * - e11-s1
+     - PASS
+     -
+     -
+     - 18 min 31 s
 
 Register pairing
 ----------------
@@ -167,3 +177,38 @@ V5.M5.EN.1 where the top's run drew them (Top sign-off, Via enclosure at the
 engines' south edge), so the PASS of e8-s1 does not cover that fault. The drop is
 taken with ideal supplies on the engine's six M7 pin shapes, and the top's
 share is judged at the top.
+
+Layouts e9 and e11
+------------------
+
+Run e9-s1 judged the first layout of the new outline. Setup missed in ``func``
+at SS on the scan input of the first flop of chain 0:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003162 ns (at least 0), scan_in[0] to u_seq.held[76]$_DFFE_PP_/SI; 2 of 8485 endpoints miss
+
+The path carried three hold buffers (110 ps at SS) that the repair after the
+clock tree had put there for a margin of 15 ps over the 10 ps uncertainty.
+The margins were then set from the measured difference to sign-off (Hold
+margins), and the path keeps its setup budget.
+
+It also failed ``exceptions``, because the comment pass had cut the reason
+above each case analysis on ``scan_en`` to a label, and ``record``, whose figures
+belonged to e8. The reasons were written back. A run on e11 was stopped once
+the same ``exceptions`` failure showed. Run e11-s1, which also wrote the
+figures of record, then passed every check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed   (0.077 % at most 0.5)
+   PASS  coverage     lines 778 of 778, branches 312 of 312
+   PASS  mutants      26 of 30 caught, control 20 of 20
+   figures: setup_slack_ns=0.01624 hold_slack_ns=0.002346 cell_area_um2=2830.5 power_mw=20.751
+   SIGNOFF PASS hse_engine: 27 passed
+
+Its hold figure, +2.3 ps at FF, is 5.0 ps under the flow's last figure for the
+same layout. Inside the top the flat timing of both levels gives +6.3 ps at
+the worst endpoint (Top sign-off).
+
