@@ -97,8 +97,8 @@ and sign-off's on the same layout:
      - -5.0
    * - t14
      - +4.1
-     - +7.5
-     - +3.4
+     - +4.5
+     - +0.4
 
 The margins after routing are 3 ps at both levels. The engine's difference
 grew to 5 ps on e11, whose worst hold path at sign-off is a scan link

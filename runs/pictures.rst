@@ -1,8 +1,8 @@
 Pictures
 ========
 
-The pictures in ``images/`` are the flow's own, drawn from the DEF of run e8
-(engine) and run t10 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
+The pictures in ``images/`` are the flow's own, drawn from the DEF of run e11
+(engine) and run t14 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
 pixels with ``convert -resize 600x600``. Congestion is the global router's
 usage per tile, from blue (free) to red (full).
 
@@ -21,5 +21,6 @@ usage per tile, from blue (free) to red (full).
    * - ``kimberley_hse_3_place.png``
      - the top after placement: the north band above the four engine slots
    * - ``kimberley_hse_3_place_congestion.png``, ``kimberley_hse_5_route_congestion.png``
-     - the top's congestion; the red line is the row of engine pins along the
-       band's south edge, where the last global-route overflows stand
+     - the top's congestion; the red line lies just above the 14 um register
+       strips over the engines, where the band's logic meets the strips' fence and
+       the last global-route overflows stand

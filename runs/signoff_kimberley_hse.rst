@@ -42,6 +42,11 @@ signoff/pending, and every other check passes.
      -
      - ``drc``
      - 23 min 51 s
+   * - t14-s1
+     - PASS
+     -
+     -
+     - 47 min 3 s
 
 The top's configuration gives every tool three times its usual time, for the
 size of the design. Memory in use on the machine stayed below 15 GB during
@@ -194,3 +199,30 @@ engines' timing at the memories is an estimate, and the drop, which takes the
 memories' power from that view, is an upper bound. The DRC deck ran on 107 of
 the die's 532 windows, and LVS traced metal to the cells' pins without
 extracting devices.
+
+Layout t14
+----------
+
+Layout t14 holds the engine of e11 on the outline of 282.528 x 187.38 um. A
+run of the layout's checks alone (every check but the bench's, on their own
+folder) passed first, DRC included, with 0 markers where t10 had the marker of
+V5.M5.EN.1 (Strap ends). Its DRC took 34 minutes of the run. Run t14-s1, which
+also wrote the figures of record, then passed every check, with the engine's
+whole run e11-s1 on the same GDS for ``levels``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed   (setup +53.4 ps at SS, bs_tready to u_merge.bs_tvalid; hold +4.5 ps at FF, ring_in_data[9] to u_ring.ring_out_data[9])
+   PASS  ir           drop/VSS 1.4646 % (at most 2.5), drop/VDD 0.83143 %
+   PASS  drc          ran 258 rules
+   PASS  mutants      28 of 30 caught, control 19 of 20
+   PASS  coverage     lines 1348 of 1348, branches 566 of 566
+   PASS  goals        7 of 7 items passed   (die_area_um2 52940, die_aspect 1.5078)
+   figures: setup_slack_ns=0.053373 hold_slack_ns=0.004517 cell_area_um2=4537.4 power_mw=89.862
+   SIGNOFF PASS kimberley_hse: 29 passed
+
+Sign-off's drop charges every memory with its Liberty power, about 3.1 mW, so
+it is an upper bound. The project's own IR check, with the sustained workload's
+activity and the specified memory power, gives the drop that is held to the
+budget (Checks).
+
