@@ -469,9 +469,37 @@ from the workload at TT.
      - 90.58
      - 23 min 51 s
      - Top sign-off
+   * - e9-s1
+     - ``hse_engine``
+     - FAIL
+     - ``slack``, ``exceptions``, ``record``
+     - -3.2
+     - not recorded
+     - 20.89
+     - not recorded
+     - Engine sign-off
+   * - e11-s1
+     - ``hse_engine``
+     - PASS
+     -
+     - +16.2
+     - +2.3
+     - 20.75
+     - 18 min 31 s
+     - Engine sign-off
+   * - t14-s1
+     - ``kimberley_hse``
+     - PASS
+     -
+     - +53.4
+     - +4.5
+     - 89.86
+     - 47 min 3 s
+     - Top sign-off
 
-Every run used eight threads, except t6-s1, which used four. The project's
-own checks passed on e8 and t10: the scan shift through every chain, flat
-timing (setup +25.5 ps, hold +8.0 ps, boundary skew 19.4 ps against 30 ps),
-the clock trees, and the drop at the specified memory power (0.096% in the
-engine, 0.397% at the top).
+Every run used eight threads, except t6-s1, which used four. e11-s1 and t14-s1
+shared the machine with other runs. The project's own checks passed on e11 and
+t14: the scan shift through all 22 chains, flat timing (setup +24.6 ps, hold
++6.3 ps, boundary skew 17.3 ps against 30 ps), the clock trees, and the drop
+with the sustained workload's activity and the specified memory power (0.123%
+in the engine, 0.623% at the top).
