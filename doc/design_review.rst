@@ -151,7 +151,7 @@ low where it touches only how the files read.
    * - V5
      - The testbench notes did not list the mutants that survived, and two branches of ``hse_rc`` were never taken.
      - medium
-     - Every surviving mutant is listed with a directed case that kills it, or with the reason why no legal input can reveal it. Coverage and mutants run in CI.
+     - Directed cases kill the forwarding-register mutant and take both branches. Every other survivor is listed with the reason why no legal input can reveal it, except engine mutant 14 (a queue admission limit of ``hse_rc`` read as 9), which a legal input can reveal in principle and which no case reaches yet; it stays listed as a weakness. Coverage and mutants run in CI.
      - The testbench notes (Top-level testbench), and CI's bench steps.
    * - V6
      - The hand-off constraints took the mode from an environment variable and sourced a Tcl file installed with the sign-off command, so they could not be read on their own.
