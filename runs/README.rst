@@ -496,9 +496,49 @@ from the workload at TT.
      - 89.86
      - 47 min 3 s
      - Top sign-off
+   * - e11-s2
+     - ``hse_engine``
+     - PASS
+     -
+     - +16.2
+     - +2.3
+     - 20.75
+     - 21 min (``make signoff``)
+     - Engine sign-off
+   * - t14-s2
+     - ``kimberley_hse``
+     - PASS
+     -
+     - +53.4
+     - +4.5
+     - 89.86
+     - 44 min (``make signoff``)
+     - Top sign-off
+   * - e11-r1
+     - ``hse_engine``
+     - PASS (release)
+     -
+     - +16.2
+     - +2.3
+     - 20.75
+     - 41 min
+     - Engine sign-off
+   * - t14-r1
+     - ``kimberley_hse``
+     - PASS (release)
+     -
+     - +53.4
+     - +4.5
+     - 89.86
+     - 59 min
+     - Top sign-off
 
-Every run used eight threads, except t6-s1, which used four. e11-s1 and t14-s1
-shared the machine with other runs. The project's own checks passed on e11 and
+Every run used eight threads, except t6-s1, which used four, and e11-r1 and
+t14-r1, which used four and six. The runs from e11-s1 on shared the machine
+with other runs. e11-s2 and t14-s2 are the sign-off steps of one ``make
+signoff`` from a clean checkout of commit 051dbb6, which took 84 minutes with
+its flow, ECO round and own checks; the wall times give the longest check of
+each run. The project's own checks passed on e11 and
 t14: the scan shift through all 22 chains, flat timing (setup +24.6 ps, hold
 +6.3 ps, boundary skew 17.3 ps against 30 ps), the clock trees, and the drop
 with the sustained workload's activity and the specified memory power (0.123%

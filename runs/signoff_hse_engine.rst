@@ -52,6 +52,16 @@ its figures instead of comparing them.
      -
      -
      - 18 min 31 s
+   * - e11-s2
+     - PASS
+     -
+     -
+     - in ``make signoff``
+   * - e11-r1
+     - PASS, release bars
+     -
+     -
+     - 41 min, four threads
 
 Register pairing
 ----------------
@@ -212,3 +222,15 @@ Its hold figure, +2.3 ps at FF, is 5.0 ps under the flow's last figure for the
 same layout. Inside the top the flat timing of both levels gives +6.3 ps at
 the worst endpoint (Top sign-off).
 
+Runs e11-s2 and e11-r1
+----------------------
+
+Run e11-s2 is the engine's step of one ``make signoff`` from a clean checkout of
+commit 051dbb6, which rebuilt the layout from the RTL with the same figures,
+and e11-r1 the run with the release bars on the same layout. Both pass, with
+every figure within 2% of those of record:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS hse_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

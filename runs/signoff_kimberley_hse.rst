@@ -47,6 +47,16 @@ signoff/pending, and every other check passes.
      -
      -
      - 47 min 3 s
+   * - t14-s2
+     - PASS
+     -
+     -
+     - in ``make signoff``
+   * - t14-r1
+     - PASS, release bars
+     -
+     -
+     - 59 min, six threads
 
 The top's configuration gives every tool three times its usual time, for the
 size of the design. Memory in use on the machine stayed below 15 GB during
@@ -226,3 +236,19 @@ it is an upper bound. The project's own IR check, with the sustained workload's
 activity and the specified memory power, gives the drop that is held to the
 budget (Checks).
 
+Runs t14-s2 and t14-r1
+----------------------
+
+Run t14-s2 is the top's step of the same ``make signoff`` from a clean checkout
+of commit 051dbb6, and t14-r1 the run with the release bars. Both pass:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 111 of the die's 551 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kimberley_hse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The deck samples a fifth of the die's windows in each run, which is why the
+strap ends were also read from the DEF (Strap ends).
