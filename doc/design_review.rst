@@ -132,7 +132,7 @@ low where it touches only how the files read.
      - The layout of record (275.6 x 183.6 um) stood at 64.9% flat utilization against the specification's 62%, and the floorplan check passed it because it accepted 62 +- 3 points.
      - medium
      - The floorplan check accepts 1 point. The outline is 282.528 x 187.38 um (52,940 um2), with each engine slot 1.73 um wider and the north band 3.8 um taller.
-     - The floorplan check in CI (61.3% on the current layout), and the run record Outline at 62% and overflow before detailed routing.
+     - The floorplan check in CI (61.4% on the current layout), and the run record Outline at 62% and overflow before detailed routing.
    * - V2
      - DRC rule V5.M5.EN.1 fails at the south ends of the engine's 24 nm M5 straps over the memories' halos. Where the grid trims such a strap back to its bar via to M6, the cut has no M5 enclosure. The deck samples windows, so the engine's own sign-off run missed the fault and the top's found it once, in ``engine_slot[3]``.
      - high

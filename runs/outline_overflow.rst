@@ -10,7 +10,7 @@ tracks in t10) and in the engine's centre (8 in e8).
 The added area went where the reports showed it short. Each engine is 1.73 um
 wider, which widens the logic between its memory columns, and the north band
 is 3.8 um taller (Specification, Floorplan). The die is 282.528 x 187.38 um,
-52,940 um2, at an aspect of 1.51, and the floorplan check reads 61.3% on
+52,940 um2, at an aspect of 1.51, and the floorplan check reads 61.4% on
 layout e11 with t14.
 
 Engine
