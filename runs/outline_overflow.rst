@@ -50,7 +50,7 @@ Engine
    * - e11
      - routability inflation 4
      - 0
-     - 1,870
+     - 1,843
 
 The hot spots lay in the centre column beside CDF banks 0 and 2, on vertical
 tracks that the CDF load data takes from the north pins down to the banks. A
