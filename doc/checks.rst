@@ -27,14 +27,14 @@ ground. They read the final results of both levels that the flow leaves in
      - insertion delay and skew of each level at SS and FF
      - 15 s
    * - ``make own-ir-engine``, ``make own-ir-top``
-     - static drop with the memories at their specified power
-     - 5 s each
+     - static drop with the sustained workload's activity and the memories at their specified power
+     - about 3 min for the activity, then 15 s each
    * - ``make own-cases``
      - every check against inputs that it must fail on
      - 90 s
    * - ``make own-checks``
      - all of the above in turn, each whatever failed before it
-     - 4.5 min
+     - 8 min
 
 Each check fails on a missing input, a line of an input or of a tool's output
 that it cannot parse, a tool that exits with an error, and a session that runs
@@ -377,9 +377,19 @@ it must produce. The base cases of the scan and flat checks pass.
    * - figures
      - ``ir_over``
      - a drop of 1.571% against the engine's 0.5%
+   * - IR drop
+     - ``unmatched_scope``, ``unmatched_nets``
+     - an activity file with no scope of the layout, or whose nets reach no pin
+   * - figures
+     - ``ir_unannotated``, ``ir_activity_over``, ``ir_other_netlist``
+     - registers without activity, a drop over the limit, and a recording made on another netlist
+   * - figures
+     - ``ir_activity_good``
+     - a recording that must pass
 
-All 22 cases gave their expected verdict in the latest run.
+All 28 cases gave their expected verdict in the latest run (``make own-checks``
+in the ``make signoff`` from a clean checkout of commit 051dbb6).
 
-The latest figures on this page come from the flow run that first built the
-engine with its 158-bit record port, both levels routed to their final
-results.
+The IR figures on this page come from layout e11 with t14. The other figures
+come from the flow run that first built the engine with its 158-bit record
+port.
