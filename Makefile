@@ -129,7 +129,7 @@ VIEW_NAME.FF := ff
 define views
 	VIEW_CORNER=$(2) VIEW_DESIGN=$(1) VIEW_DB=$(call results,$(1))/6_final.odb \
 	  VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_SDC=$(3) VIEW_MACRO_LIBS="$(subst CORNER,$(VIEW_NAME.$(2)),$(VIEW_LIBS.$(1)))" \
-	  VIEW_DIR=$(BUILD)/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_DIR=$(BUILD)/$(1)/views VIEW_DERATE=$(VIEW_DERATE.$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,flow/scripts/views.tcl,$(BUILD)/$(1)/logs/views_$(2).log)
 endef
 
@@ -137,6 +137,7 @@ endef
 MACROS.$(ENGINE) := fakeram_256x64
 LEFS.$(ENGINE) = $(foreach m,$(MACROS.$(ENGINE)),$(MACRO_LEF.$(m)))
 VIEW_LIBS.$(ENGINE) = $(foreach m,$(MACROS.$(ENGINE)),$(MACRO_LIB.$(m)))
+VIEW_DERATE.$(ENGINE) := none
 FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macros.tcl \
   flow/scripts/engine_grid.tcl flow/scripts/engine_pins.tcl flow/scripts/scan_swap.tcl
 PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl
@@ -149,6 +150,7 @@ $(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE
 MACROS.$(TOP) :=
 LEFS.$(TOP) := $(BUILD)/$(ENGINE)/views/$(ENGINE).lef
 VIEW_LIBS.$(TOP) := $(BUILD)/$(ENGINE)/views/$(ENGINE)_CORNER.lib
+VIEW_DERATE.$(TOP) := keep
 FLOORPLAN_DEPS.$(TOP) := $(BUILD)/$(ENGINE)/views.done
 FLOORPLAN_INPUTS.$(TOP) := flow/scripts/wire_rc.tcl flow/scripts/top_macros.tcl \
   flow/scripts/top_grid.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl \

@@ -33,8 +33,11 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-# the top applies its own derates to the block
-unset_timing_derate
+# The engine's models leave the derates to the top, which applies its own to them. The top's models keep the
+# block's derates, because a model's setup and hold arcs take no derate at the chip.
+if {$::env(VIEW_DERATE) eq "none"} {
+  unset_timing_derate
+}
 set_clock_latency -source 0 [all_clocks]
 
 set stem $::env(VIEW_DIR)/${design}_[string tolower $corner]

@@ -35,6 +35,9 @@ def describe(name, levels):
         mode = re.fullmatch(r"_(func|shift)\.sdc", rest)
         if mode:
             return "SDC", level, mode.group(1)
+        mode = re.fullmatch(r"_(func|shift)_ports\.sdc", rest)
+        if mode:
+            return "SDC, ports only, for chip-level runs", level, mode.group(1)
     if name == "read_back.txt":
         return "read-back results", "", ""
     raise SystemExit(f"FAIL listing: no description of {name}")
