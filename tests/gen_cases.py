@@ -660,6 +660,132 @@ def case_stallend(summary):
     write_case("stallend", cfg, stream, memory, summary)
 
 
+# The coder's queue holds eight values, and a symbol is taken only while there is room for two
+# values from every symbol in flight and two from the one after it. Five waiting values with no
+# symbol in flight therefore stop the coder, since two more symbols of two values each would
+# make nine.
+WAITING_VALUES = 5
+
+
+class QueueCoder(EndingCoder):
+    """EndingCoder that codes every segment ID and skip flag as 0, so the flat segment rows keep
+    values 1 to 6 at zero probability and the skip rows keep a set skip flag at zero probability.
+    It notes the values of the last symbol, and with given set it codes the record's own values
+    and notes each symbol's depth and values."""
+
+    def __init__(self, rows, rng):
+        super().__init__(rows, rng)
+        self.given = False
+        self.emitted = []
+        self.last_values = 0
+
+    def symbol(self, row, n, value, allowed=None):
+        if not self.given and model.ROW_SEGMENT <= row < model.ROW_IS_INTER:
+            allowed = (0,)
+        return super().symbol(row, n, value, allowed)
+
+    def choose(self, cdf, n, value, allowed):
+        if self.given:
+            return value
+        return super().choose(cdf, n, value, allowed)
+
+    def code(self, cdf, n, s):
+        before = len(self.encoder.values)
+        depth = super().code(cdf, n, s)
+        self.last_values = len(self.encoder.values) - before
+        if self.given:
+            self.emitted.append((depth, self.last_values))
+        return depth
+
+
+def queue_rows(rng):
+    """Flat rows, with the segment rows flat at one half and the skip rows at skip 0 for certain."""
+    rows = model.random_rows(rng, extremes=1.0, high_counts=1.0)
+    for row in range(model.ROW_SEGMENT, model.ROW_IS_INTER):
+        cdf = model.split_row(rows[row])
+        if row < model.ROW_SKIP:
+            cdf[:7] = [16384] * 7
+        else:
+            cdf[0] = 0
+        rows[row] = model.join_row(cdf)
+    return rows
+
+
+def queue_limit_block(rng, encoder, target):
+    """A 4x4 block that opens a superblock, with a segment ID and a skip flag of zero
+    probability, if each of the two then codes 13 bits as two values; otherwise None.
+
+    The last symbol before it must emit the last waiting value. The coder takes no symbol once
+    five values wait, so a symbol after that one would stay in the engine until the stream moves."""
+    values = encoder.coder.encoder.values
+    if (len(values) != target or encoder.coder.encoder.cnt not in (-2, -1) or encoder.coder.last_values == 0
+            or 0xFF in values[-CLEAN_VALUES - WAITING_VALUES:]):
+        return None
+    block = model.new_block(sb_new=1, seg_id=rng.randrange(1, 7), skip=1, y_mode=rng.randrange(13),
+                            uv_mode=rng.randrange(14))
+    trial = copy_encoder(encoder)
+    trial.coder.given = True
+    trial.coder.emitted = []
+    trial.block(block)
+    # the first waiting value and the ninth differ, so a ninth value taken over the queue's head
+    # would change the bytes
+    coded = trial.coder.encoder.values
+    if trial.coder.emitted[:2] != [(13, 2), (13, 2)] or coded[target - WAITING_VALUES] == coded[target + 3]:
+        return None
+    return block
+
+
+def tile_at_queue_limit(rng, cfg, width, rows):
+    """Blocks whose values fill the stopped output path, the packing window and the held byte,
+    and leave WAITING_VALUES values in the queue with the coder at position 14 or 15, then the
+    block of queue_limit_block."""
+    target = 8 * HELD_WORDS + WINDOW_BYTES + WAITING_VALUES
+    coder = QueueCoder(rows, rng)
+    encoder = model.TileEncoder(width, rows, cfg, coder=coder)
+    while len(coder.encoder.values) < target - 80:
+        for shape in model.superblock_shapes(rng, SPLIT_MORE):
+            encoder.block(model.random_block(rng, shape, cfg, {"palette": 0.0}))
+            if len(coder.encoder.values) >= target - 80:
+                break
+    coder.costly = False
+    costly_part = encoder
+    for _ in range(100):
+        encoder = copy_encoder(costly_part)
+        for _ in range(400):
+            trial = copy_encoder(encoder)
+            trial.coder.costly_share = rng.choice((0.0, 0.05, 0.2, 0.5))
+            for shape in model.superblock_shapes(rng, SPLIT_MORE):
+                trial.block(model.random_block(rng, shape, cfg, {"palette": 0.0}))
+                last = queue_limit_block(rng, trial, target)
+                if last is not None:
+                    return trial.blocks + [last]
+                if len(trial.coder.encoder.values) > target:
+                    break
+            if len(trial.coder.encoder.values) <= target:
+                encoder = trial
+    raise AssertionError("no tile found that stops at the queue limit")
+
+
+def case_queuelimit(summary):
+    rng = random.Random(115)
+    cfg = INTRA_SEG
+
+    # Each tile stops at the queue limit before its last block, whose first two symbols emit two
+    # values each. The tiles open at once and take turns at the port, as in stallend.
+    memory = {}
+    tiles = []
+    for index, width in enumerate((2, 1, 3, 4)):
+        rows = queue_rows(rng)
+        model.store_rows(memory, set_address(index), rows)
+        blocks = tile_at_queue_limit(rng, cfg, width, rows)
+        tiles.append(Tile(56 + index, set_address(index), set_address(4 + index), width, blocks, cfg))
+    stream = [tile.start() for tile in tiles]
+    for tile in tiles:
+        stream.extend((tile.tag, record) for record in tile.records)
+        stream.append(tile.end())
+    write_case("queuelimit", cfg, stream, memory, summary)
+
+
 def case_handover(summary):
     rng = random.Random(113)
     cfg = INTER_SEG
@@ -712,6 +838,7 @@ def main():
     case_burst(summary)
     case_handover(summary)
     case_stallend(summary)
+    case_queuelimit(summary)
     print("%-10s %8s %8s %8s %8s" % ("case", "records", "symbols", "bytes", "tiles"))
     for name, records, symbols, count, packets, run in summary:
         print("%-10s %8d %8d %8d %8d" % (name, records, symbols, count, packets))
