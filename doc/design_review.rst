@@ -151,7 +151,7 @@ low where it touches only how the files read.
    * - V5
      - The testbench notes did not list the mutants that survived, and two branches of ``hse_rc`` were never taken.
      - medium
-     - Directed cases kill the forwarding-register mutant and take both branches. Every other survivor is listed with the reason why no legal input can reveal it, except engine mutant 14 (a queue admission limit of ``hse_rc`` read as 9), which a legal input can reveal in principle and which no case reaches yet; it stays listed as a weakness. Coverage and mutants run in CI.
+     - Directed cases kill the forwarding-register mutant and take both branches. Every other survivor is listed with the reason why no legal input can reveal it, except engine mutant 14 (a queue admission limit of ``hse_rc`` read as 9), which a legal input can reveal in principle and which no case reached then (V10). Coverage and mutants run in CI.
      - The testbench notes (Top-level testbench), and CI's bench steps.
    * - V6
      - The hand-off constraints took the mode from an environment variable and sourced a Tcl file installed with the sign-off command, so they could not be read on their own.
@@ -163,3 +163,18 @@ low where it touches only how the files read.
      - low
      - The comments are cut to labels and short reasons in lower case, with no code changed.
      - Reading.
+   * - V8
+     - The hand-off SDCs count every port budget from ``-reference_pin`` on a register's clock pin inside the block. A chip-level run on the top's Liberty model and abstract has no such pin, so it had no constraint to apply at the block's ports. The models had never been timed against the block, and their setup arcs, written without the derate, read the inputs up to 31.5 ps looser than the layout.
+     - high
+     - ``make handoff`` writes a port-only SDC for each mode, whose budgets count from the clock at the block's port with the reference register's clock arrival of the final layout added (Integration, Port budgets). The top's models keep the block's derate in their setup and hold arcs.
+     - The hand-off read-back, which times the models in a chip of one instance against the routed top at every port group (within 5 ps looser and 30 ps tighter) and must fail on a copy with a budget 50 ps longer, and the run record Timing models at the chip.
+   * - V9
+     - The README named release 1.0 only as the commit tagged ``v1.0``, and the repository as delivered holds the branch and no tag.
+     - medium
+     - Each release is named by its commit hash in the README's release history, with the commit its figures come from.
+     - Reading.
+   * - V10
+     - Engine mutant 14, which lets the range coder admit a symbol with room for nine values in its eight-value queue, survived. A legal stream can reveal it: five values waiting with the packing window stopped and no symbol in flight, then two symbols that each emit two values.
+     - medium
+     - The case ``queuelimit`` reaches that state at each engine, with a segment ID and a skip flag of 13 bits each from position 14 or 15. The mutant writes the ninth value over the first, and the bytes differ from the reference model's.
+     - The testbench's ``+test=carry`` run, and the sign-off mutants (engine 27 of 30 and 20 of 20, with mutant 14 caught).

@@ -543,3 +543,13 @@ t14: the scan shift through all 22 chains, flat timing (setup +24.6 ps, hold
 +6.3 ps, boundary skew 17.3 ps against 30 ps), the clock trees, and the drop
 with the sustained workload's activity and the specified memory power (0.123%
 in the engine, 0.623% at the top).
+
+Hand-off runs
+-------------
+
+``make handoff`` on layout e11 with t14, rebuilt byte for byte by ``make flow``
+at commit f655a09, read back 36 of 36 views and checks at commit d86c33e. Its
+check of the top's timing models against the routed top passed 160 group
+checks, within 3.8 ps looser and 26.6 ps tighter, and failed on a copy of the
+constraints with a budget 50 ps longer, as it must. The record is Timing
+models at the chip.
