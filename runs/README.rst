@@ -532,6 +532,42 @@ from the workload at TT.
      - 89.86
      - 59 min
      - Top sign-off
+   * - e11-s3
+     - ``hse_engine``
+     - PASS
+     -
+     - +16.2
+     - +2.3
+     - 20.75
+     - 19 min (``make signoff``)
+     - Engine sign-off
+   * - t14-s3
+     - ``kimberley_hse``
+     - PASS
+     -
+     - +53.4
+     - +4.5
+     - 89.86
+     - 41 min (``make signoff``)
+     - Top sign-off
+   * - e11-r2
+     - ``hse_engine``
+     - PASS (release)
+     -
+     - +16.2
+     - +2.3
+     - 20.75
+     - 20 min
+     - Engine sign-off
+   * - t14-r2
+     - ``kimberley_hse``
+     - PASS (release)
+     -
+     - +53.4
+     - +4.5
+     - 89.86
+     - 39 min
+     - Top sign-off
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -543,6 +579,17 @@ t14: the scan shift through all 22 chains, flat timing (setup +24.6 ps, hold
 +6.3 ps, boundary skew 17.3 ps against 30 ps), the clock trees, and the drop
 with the sustained workload's activity and the specified memory power (0.123%
 in the engine, 0.623% at the top).
+
+e11-s3 and t14-s3 are the sign-off steps of one ``make signoff`` from a clean
+checkout of commit 1fcc702, which took 77 minutes with four flow threads and
+eight sign-off jobs, and rebuilt e11 and t14 with routed databases identical
+byte for byte to the earlier runs' (the GDS files differ in their time stamps). They differ from the
+earlier runs only in the testbench: the ``queuelimit`` case catches engine
+mutant 14 (engine mutants 27 of 30 and 20 of 20). The checkout lay outside the
+project's working folder, where the lock check does not apply, so the runs
+passed 27 and 29 checks; ``signoff lock`` passed in the working folder. The
+own checks passed, 7 of 7, with the figures above. e11-r2 and t14-r2 are
+``signoff run --release`` in the same checkout, with eight jobs.
 
 Hand-off runs
 -------------
