@@ -23,13 +23,14 @@ $(BUILD)/macros.mk: flow/scripts/macros.tcl
 include $(BUILD)/macros.mk
 
 # A stage's inputs are summed by content: the section of its design's
-# config.mk that the stage reads, and its scripts. A sum is rewritten only
-# when it changes, so a stage reruns only when its own inputs change.
+# config.mk that the stage reads, its scripts, and any setting that the
+# Makefile passes it. A sum is rewritten only when it changes, so a stage
+# reruns only when its own inputs change.
 STAGE_SECTIONS := design and libraries|floorplan|placement|clock tree|routing|finishing|views
 define section_sum
 	@mkdir -p $(@D)
 	@{ awk -v wanted='$(2)' '/^# / { name = substr($$0, 3); if (name ~ "^($(STAGE_SECTIONS))$$") keep = (name ~ "^(" wanted ")$$") } keep' $(1); \
-	  cat $(3) /dev/null; } | md5sum > $@.tmp
+	  cat $(3) /dev/null; printf '%s' '$(4)'; } | md5sum > $@.tmp
 	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 endef
 
@@ -65,7 +66,7 @@ $(BUILD)/$(1)/route.sum: FORCE
 $(BUILD)/$(1)/final.sum: FORCE
 	$$(call section_sum,flow/$(1)/config.mk,finishing,$$(FINAL_INPUTS.$(1)))
 $(BUILD)/$(1)/views.sum: FORCE
-	$$(call section_sum,flow/$(1)/config.mk,views,flow/scripts/views.tcl flow/scripts/edge_registers.tcl $(3))
+	$$(call section_sum,flow/$(1)/config.mk,views,flow/scripts/views.tcl flow/scripts/edge_registers.tcl $(3),derate $$(VIEW_DERATE.$(1)))
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/floorplan.sum
 	@mkdir -p $$($(2)_RESULTS)
@@ -137,7 +138,7 @@ endef
 MACROS.$(ENGINE) := fakeram_256x64
 LEFS.$(ENGINE) = $(foreach m,$(MACROS.$(ENGINE)),$(MACRO_LEF.$(m)))
 VIEW_LIBS.$(ENGINE) = $(foreach m,$(MACROS.$(ENGINE)),$(MACRO_LIB.$(m)))
-VIEW_DERATE.$(ENGINE) := none
+VIEW_DERATE.$(ENGINE) := keep
 FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macros.tcl \
   flow/scripts/engine_grid.tcl flow/scripts/engine_pins.tcl flow/scripts/scan_swap.tcl
 PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl

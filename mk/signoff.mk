@@ -22,7 +22,8 @@ handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE
 HANDOFF_KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF.$(HANDOFF_MEMORY))
 HANDOFF_MACRO_LIBS.$(ENGINE) = $(MACRO_LIB.$(HANDOFF_MEMORY))
-HANDOFF_MACRO_LIBS.$(TOP) = $(HANDOFF)/$(ENGINE)_ss.lib
+HANDOFF_MACRO_LIBS.$(TOP) = $(HANDOFF)/$(ENGINE)_CORNER.lib
+handoff_macro_libs = $(subst CORNER,$(VIEW_NAME.$(2)),$(HANDOFF_MACRO_LIBS.$(1)))
 HANDOFF_MACRO_LEFS.$(ENGINE) :=
 HANDOFF_MACRO_LEFS.$(TOP) = $(HANDOFF)/$(ENGINE).lef
 HANDOFF_SUPPLY_LAYER.$(ENGINE) := M7
@@ -49,20 +50,21 @@ handoff: flow
 
 # constraints of each mode, as the timer reads the project's on the final layout
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,HANDOFF_DESIGN=$(level) HANDOFF_MODE=$(mode) \
-	  HANDOFF_SDC=constraints/$(level).sdc HANDOFF_LIBS="$(call handoff_libs,SS) $(HANDOFF_MACRO_LIBS.$(level))" \
+	  HANDOFF_SDC=constraints/$(level).sdc HANDOFF_LIBS="$(call handoff_libs,SS) $(call handoff_macro_libs,$(level),SS)" \
 	  HANDOFF_DB=$(call results,$(level))/6_final.odb HANDOFF_SPEF=$(call results,$(level))/6_final.spef \
 	  HANDOFF_OUT=$(HANDOFF)/$(level)_$(mode).sdc \
 	  $(call layout_script,scripts/handoff/mode_sdc.tcl,$(HANDOFF)/logs/sdc_$(level)_$(mode).log)$(newline)))
 
-# port constraints for chip-level runs, with the clock arrival at the reference register of each corner and mode
-	$(foreach mode,func shift,$(foreach corner,SS FF,HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) \
-	  HANDOFF_LIBS="$(call handoff_libs,$(corner)) $(HANDOFF)/$(ENGINE)_$(VIEW_NAME.$(corner)).lib" \
-	  HANDOFF_DB=$(call results,$(TOP))/6_final.odb HANDOFF_SPEF=$(call results,$(TOP))/6_final.spef \
-	  HANDOFF_SDC=constraints/$(TOP).sdc HANDOFF_OUT=$(HANDOFF)/logs/ports_$(mode)_$(corner) \
-	  $(call layout_script,scripts/handoff/block_ports.tcl,$(HANDOFF)/logs/ports_$(mode)_$(corner).log)$(newline)))
-	$(foreach mode,func shift,python3 scripts/handoff/port_sdc.py --block-sdc $(HANDOFF)/$(TOP)_$(mode).sdc \
-	  --slow $(HANDOFF)/logs/ports_$(mode)_SS.latency --fast $(HANDOFF)/logs/ports_$(mode)_FF.latency \
-	  --design $(TOP) --mode $(mode) --out $(HANDOFF)/$(TOP)_$(mode)_ports.sdc$(newline))
+# port constraints for runs on the models, with the clock arrival at the reference register of each level, corner and mode
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,SS FF,HANDOFF_MODE=$(mode) \
+	  HANDOFF_CORNER=$(corner) HANDOFF_LIBS="$(call handoff_libs,$(corner)) $(call handoff_macro_libs,$(level),$(corner))" \
+	  HANDOFF_DB=$(call results,$(level))/6_final.odb HANDOFF_SPEF=$(call results,$(level))/6_final.spef \
+	  HANDOFF_SDC=constraints/$(level).sdc HANDOFF_OUT=$(HANDOFF)/logs/ports_$(level)_$(mode)_$(corner) \
+	  $(call layout_script,scripts/handoff/block_ports.tcl,$(HANDOFF)/logs/ports_$(level)_$(mode)_$(corner).log)$(newline))))
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,python3 scripts/handoff/port_sdc.py \
+	  --block-sdc $(HANDOFF)/$(level)_$(mode).sdc --slow $(HANDOFF)/logs/ports_$(level)_$(mode)_SS.latency \
+	  --fast $(HANDOFF)/logs/ports_$(level)_$(mode)_FF.latency --design $(level) --mode $(mode) \
+	  --out $(HANDOFF)/$(level)_$(mode)_ports.sdc$(newline)))
 
 # read-back of every view, the pin order and the memory map against the documents
 	@failed=0; \
@@ -82,11 +84,11 @@ handoff: flow
 	  $(call layout_script,scripts/handoff/read_physical.tcl,$(HANDOFF)/logs/read_physical_$(level).log))) \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(call handoff_check,timing_$(level)_$(mode),\
 	  HANDOFF_DESIGN=$(level) HANDOFF_MODE=$(mode) HANDOFF_SDC=$(HANDOFF)/$(level)_$(mode).sdc \
-	  HANDOFF_LIBS="$(call handoff_libs,SS) $(HANDOFF_MACRO_LIBS.$(level))" HANDOFF_NETLIST=$(HANDOFF)/$(level).v \
+	  HANDOFF_LIBS="$(call handoff_libs,SS) $(call handoff_macro_libs,$(level),SS)" HANDOFF_NETLIST=$(HANDOFF)/$(level).v \
 	  HANDOFF_SPEF=$(HANDOFF)/$(level).spef HANDOFF_MEMORY=$(if $(filter $(ENGINE),$(level)),$(HANDOFF_MEMORY)) \
 	  $(call layout_script,scripts/handoff/read_timing.tcl,$(HANDOFF)/logs/read_timing_$(level)_$(mode).log)))) \
-	$(call handoff_check,model_timing,$(MAKE) --no-print-directory handoff-model-timing \
-	  > $(HANDOFF)/logs/read_model_timing.log 2>&1) \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,model_timing_$(level),$(MAKE) --no-print-directory \
+	  handoff-model-timing-$(level) > $(HANDOFF)/logs/read_model_timing_$(level).log 2>&1)) \
 	$(call handoff_check,pin_order,python3 scripts/handoff/pin_order.py --def-file $(call results,$(TOP))/6_final.def \
 	  --csv $(HANDOFF)/$(TOP)_pin_order.csv --doc doc/integration.rst > $(HANDOFF)/logs/read_pin_order.log 2>&1) \
 	$(call handoff_check,memories,python3 scripts/handoff/memories.py --engine-netlist $(HANDOFF)/$(ENGINE).v \
@@ -100,33 +102,42 @@ handoff: flow
 	echo "$$(grep -c "^PASS" $(HANDOFF)/read_back.txt) passed, $$(grep -c "^FAIL" $(HANDOFF)/read_back.txt) failed"; \
 	exit $$failed
 
-# The top's timing models in a chip of their own, on the port constraints, against the routed top at the same ports.
-# The chip derates the models' delay arcs as any cell's. A model may read up to 5 ps looser, the spread of its
-# tables' interpolation, and up to 30 ps tighter, since the layout credits the common clock path of a launching
-# register and the reference register, which no model carries.
+# Each level's timing models in a chip of their own, on the port constraints, against the routed level at the
+# same ports, with the level's reconvergence credit off. The chip derates the models' delay arcs as any cell's.
+# Each limit is the largest difference on its side at either level, rounded up to a whole picosecond (Integration,
+# Port budgets).
 MODEL_DERATE := 0.95 1.05
 MODEL_LOOSER_PS := 5
-MODEL_TIGHTER_PS := 30
+MODEL_TIGHTER_PS := 8
 MODEL_CHECKS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)_$(corner)))
-model_run = HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(call handoff_libs,$(2)) $(HANDOFF)/$(TOP)_$(VIEW_NAME.$(2)).lib" \
-  HANDOFF_NETLIST=$(HANDOFF)/logs/$(TOP)_chip.v HANDOFF_CHIP=$(TOP)_chip HANDOFF_SDC=$(1) \
-  HANDOFF_DERATE="$(MODEL_DERATE)" HANDOFF_OUT=$(3) $(call layout_script,scripts/handoff/model_ports.tcl,$(3).log) \
-  && grep "^PASS" $(3).log
-model_check_run = $(call model_run,$(HANDOFF)/$(TOP)_$(word 1,$(subst _, ,$(1)))_ports.sdc,$(word 2,$(subst _, ,$(1))),$(strip \
-  $(HANDOFF)/logs/model_$(1)))
+
+# the comparison must fail on a copy of the functional constraints with one input budget 50 ps longer
+MODEL_CONTROL_PORTS.$(TOP) := mi_*
+MODEL_CONTROL_PORTS.$(ENGINE) := rec_*
+MODEL_CONTROL_PS := 50
+
+# $(call model_run,level,constraints,corner,output stem)
+model_run = HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call handoff_libs,$(3)) $(HANDOFF)/$(1)_$(VIEW_NAME.$(3)).lib" \
+  HANDOFF_NETLIST=$(HANDOFF)/logs/$(1)_chip.v HANDOFF_CHIP=$(1)_chip HANDOFF_SDC=$(2) \
+  HANDOFF_DERATE="$(MODEL_DERATE)" HANDOFF_OUT=$(4) $(call layout_script,scripts/handoff/model_ports.tcl,$(4).log) \
+  && grep "^PASS" $(4).log
+model_check_run = $(call model_run,$(1),$(HANDOFF)/$(1)_$(word 1,$(subst _, ,$(2)))_ports.sdc,$(word 2,$(subst _, ,$(2))),$(strip \
+  $(HANDOFF)/logs/model_$(1)_$(2)))
 model_compare = python3 scripts/handoff/compare_ports.py --optimistic $(MODEL_LOOSER_PS) --pessimistic $(MODEL_TIGHTER_PS)
 
-.PHONY: handoff-model-timing
-handoff-model-timing:
-	python3 scripts/handoff/wrap_model.py --netlist $(HANDOFF)/$(TOP).v --design $(TOP) --chip $(TOP)_chip \
-	  --out $(HANDOFF)/logs/$(TOP)_chip.v
-	$(foreach check,$(MODEL_CHECKS),$(call model_check_run,$(check))$(newline))
-	$(model_compare) --check model_timing --table $(HANDOFF)/logs/model_timing.tsv \
-	  $(foreach check,$(MODEL_CHECKS),--pair $(check) $(HANDOFF)/logs/ports_$(check).slack $(HANDOFF)/logs/model_$(check).slack)
+HANDOFF_MODEL_TIMING := $(addprefix handoff-model-timing-,$(HANDOFF_LEVELS))
+.PHONY: handoff-model-timing $(HANDOFF_MODEL_TIMING)
+handoff-model-timing: $(HANDOFF_MODEL_TIMING)
+$(HANDOFF_MODEL_TIMING): handoff-model-timing-%:
+	python3 scripts/handoff/wrap_model.py --netlist $(HANDOFF)/$*.v --design $* --chip $*_chip \
+	  --out $(HANDOFF)/logs/$*_chip.v
+	$(foreach check,$(MODEL_CHECKS),$(call model_check_run,$*,$(check))$(newline))
+	$(model_compare) --check model_timing_$* --table $(HANDOFF)/logs/model_timing_$*.tsv \
+	  $(foreach check,$(MODEL_CHECKS),--pair $(check) $(HANDOFF)/logs/ports_$*_$(check).no_crpr.slack \
+	  $(HANDOFF)/logs/model_$*_$(check).slack)
 
-# the same comparison must fail on a copy of the functional constraints with the mode-info budget 50 ps longer
-	awk '/^set_input_delay .* -max .*mi_data\[0\]/ { $$2 = sprintf("%.1f", $$2 + 50); changed++ } { print } \
-	  END { exit changed != 1 }' $(HANDOFF)/$(TOP)_func_ports.sdc > $(HANDOFF)/logs/$(TOP)_func_ports_control.sdc
-	$(call model_run,$(HANDOFF)/logs/$(TOP)_func_ports_control.sdc,SS,$(HANDOFF)/logs/model_control_SS)
-	$(model_compare) --check model_timing_control --expect-fail --table $(HANDOFF)/logs/model_control.tsv \
-	  --pair control_SS $(HANDOFF)/logs/ports_func_SS.slack $(HANDOFF)/logs/model_control_SS.slack
+	python3 scripts/handoff/move_budget.py --sdc $(HANDOFF)/$*_func_ports.sdc --direction input --bound max \
+	  --ports '$(MODEL_CONTROL_PORTS.$*)' --by $(MODEL_CONTROL_PS) --out $(HANDOFF)/logs/$*_func_ports_control.sdc
+	$(call model_run,$*,$(HANDOFF)/logs/$*_func_ports_control.sdc,SS,$(HANDOFF)/logs/model_$*_control_SS)
+	$(model_compare) --check model_timing_control_$* --expect-fail --table $(HANDOFF)/logs/model_control_$*.tsv \
+	  --pair control_SS $(HANDOFF)/logs/ports_$*_func_SS.no_crpr.slack $(HANDOFF)/logs/model_$*_control_SS.slack

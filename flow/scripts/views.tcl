@@ -33,8 +33,8 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-# The engine's models leave the derates to the top, which applies its own to them. The top's models keep the
-# block's derates, because a model's setup and hold arcs take no derate at the chip.
+# Both levels' models keep the block's derates (VIEW_DERATE keep), because a model's setup and hold arcs take no
+# derate at the level that reads it. Its delay arcs are written without, and that level derates them as any cell's.
 if {$::env(VIEW_DERATE) eq "none"} {
   unset_timing_derate
 }

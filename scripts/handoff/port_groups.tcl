@@ -1,7 +1,10 @@
 # Port groups of the block: a bus, or a scalar port, with the scan ports split by the clock of their chain.
-# The last scan chain is the ring's.
+# Where the block has a ring clock, its last scan chain is the ring's.
 proc port_groups {} {
-  set ring_bit [expr {[llength [get_ports scan_in*]] - 1}]
+  set ring_bit -1
+  if {[llength [get_ports -quiet ring_clk]]} {
+    set ring_bit [expr {[llength [get_ports scan_in*]] - 1}]
+  }
   set groups {}
   foreach direction {input output} {
     foreach port [get_ports -filter "direction == $direction" *] {
@@ -10,7 +13,7 @@ proc port_groups {} {
         continue
       }
       regexp {^([^\[]+)(\[(\d+)\])?$} $name whole base bus bit
-      if {$base in {scan_in scan_out}} {
+      if {$base in {scan_in scan_out} && $ring_bit >= 0} {
         set base [expr {$bit == $ring_bit ? "$base\[$ring_bit\]" : "$base\[0:[expr {$ring_bit - 1}]\]"}]
       }
       dict lappend groups "$base $direction" $port

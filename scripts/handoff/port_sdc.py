@@ -27,8 +27,8 @@ def read_latency(path):
         for line in file:
             clock, mean, register, early, late = line.split("\t")
             latency[clock] = {"mean": float(mean), "register": register, "early": float(early), "late": float(late)}
-    if set(latency) != {"clk", "ring_clk"}:
-        sys.exit(f"{path}: expected the latency of clk and ring_clk, found {sorted(latency)}")
+    if not latency:
+        sys.exit(f"{path}: no clock")
     return latency
 
 
@@ -65,6 +65,10 @@ def main():
             sys.exit(f"{args.block_sdc}: no rule for: {line}")
     if not budgets:
         sys.exit(f"{args.block_sdc}: no port delay with a reference pin")
+    clocks = {clock for _, clock, _, _ in budgets}
+    for name, latency in (("--slow", insertion["max"]), ("--fast", insertion["min"])):
+        if not clocks <= set(latency):
+            sys.exit(f"{name}: no arrival of {sorted(clocks - set(latency))}, which the budgets name")
 
     # the reference's arrival that each kind of delay takes
     edge = {("input", "max"): "late", ("output", "max"): "early", ("input", "min"): "early", ("output", "min"): "late"}
@@ -78,7 +82,7 @@ def main():
         out.write("# taken from an output delay: its late arrival where it launches and its early one where it captures,\n")
         out.write("# at SS for -max and at FF for -min.\n")
         for corner, latency in (("SS", slow), ("FF", fast)):
-            for clock in ("clk", "ring_clk"):
+            for clock in sorted(latency):
                 value = latency[clock]
                 out.write(f"# {corner} {clock}: early {value['early']:.1f} ps, late {value['late']:.1f} ps, "
                           f"mean of the registers {value['mean']:.1f} ps\n")
