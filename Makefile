@@ -142,9 +142,10 @@ VIEW_DERATE.$(ENGINE) := keep
 FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macros.tcl \
   flow/scripts/engine_grid.tcl flow/scripts/engine_pins.tcl flow/scripts/scan_swap.tcl
 PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl
-CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl
+CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl \
+  flow/scripts/memory_clocks.tcl
 ROUTE_INPUTS.$(ENGINE) := flow/scripts/repair_routed.tcl
-FINAL_INPUTS.$(ENGINE) :=
+FINAL_INPUTS.$(ENGINE) := flow/scripts/final_timing.tcl
 $(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE).json))
 
 # top, with the engine as a hard macro
@@ -160,7 +161,7 @@ PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/strip_join.tcl 
 CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl
 ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/repair_routed.tcl flow/scripts/engine_clocks.tcl \
   flow/scripts/edge_registers.tcl $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock
-FINAL_INPUTS.$(TOP) := $(call results,$(ENGINE))/6_final.gds
+FINAL_INPUTS.$(TOP) := flow/scripts/final_timing.tcl $(call results,$(ENGINE))/6_final.gds
 ECO_DEPS.$(TOP) := $(BUILD)/$(ENGINE)/eco.done
 ECO_FLOW_ARGS.$(TOP) = ADDITIONAL_GDS=$(CURDIR)/$(call eco_results,$(ENGINE))/6_final.gds
 $(eval $(call level,$(TOP),top,constraints/$(TOP).sdc,$(ENGINE),design.json))

@@ -49,6 +49,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_detach_memories.tcl
 export CLOCK_DETACHED_MACROS = $(DESIGN_MACROS)
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 5
 
@@ -56,5 +57,9 @@ export HOLD_SLACK_MARGIN = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
-export ROUTED_HOLD_MARGIN = 3
+# sign-off's extraction reads the worst hold path 2.1 ps tighter than the flow's, so 3 ps at sign-off needs 5 here
+export ROUTED_HOLD_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+
+# finishing
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

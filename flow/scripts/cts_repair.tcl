@@ -46,6 +46,7 @@ if {![info exists ::detached_memory_clocks]} {
 }
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set index 0
+set ::memory_clock_buffers {}
 foreach entry $::detached_memory_clocks {
   lassign $entry inst net_name
   set root [$block findNet $net_name]
@@ -79,15 +80,24 @@ foreach entry $::detached_memory_clocks {
   $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   utl::report "Clock of [$inst getName] taken beside [$best getName]"
+  lappend ::memory_clock_buffers [list $inst $buffer]
   incr index
 }
 global_connect
 
 # read the constraints again, because port budgets follow the built tree
+# The wires are estimated first, so that the register nearest the mean clock arrival is picked on them, as
+# sign-off picks it on extracted wires. The loads that the constraints set need the estimate again.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(HSE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+if {[llength $::memory_clock_buffers]} {
+  source [file join [file dirname [info script]] memory_clocks.tcl]
+}
 
 # repair with SLVT, allowed only here
 unset_dont_use $::env(SLVT_CELLS)

@@ -3,10 +3,7 @@ if {![info exists ::routed_hold_margin]} {
   set ::routed_hold_margin $::env(ROUTED_HOLD_MARGIN)
 }
 
-set ::clock_tree_built 1
-source $::env(HSE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
@@ -21,12 +18,20 @@ proc extract_routed {name} {
 # here with the platform's rules.
 set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
 if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
+  set spef_files [list $spef_dir/SS.spef $spef_dir/FF.spef]
   utl::report "Parasitics from $spef_dir"
 } else {
   extract_routed routed_repair
+  set spef_files [lrepeat 2 $::env(RESULTS_DIR)/routed_repair.spef]
 }
+
+# The constraints come after the parasitics, because port budgets count from the register nearest the mean clock
+# arrival, and sign-off picks that register on extracted wires. The loads that they set need the parasitics again.
+set ::clock_tree_built 1
+source $::env(HSE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow [lindex $spef_files 0]
+read_spef -corner fast [lindex $spef_files 1]
 
 proc routed_misses {} {
   set setup [worst_slack -max]
@@ -187,7 +192,11 @@ if {$misses} {
   make_room $block
   set before [layout_state $block]
   global_route -start_incremental
-  repair_design
+  if {[info exists ::env(SLEW_MARGIN)]} {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+  } else {
+    repair_design
+  }
   # Setup repair runs only where setup fails, since on a routed layout it would size cells on paths that meet too.
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_cell_moves
