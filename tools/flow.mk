@@ -13,7 +13,8 @@ endef
 # $(call layout_flow,design,targets): the ORFS make flow, run by the layout tool
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) PROJECT_ROOT=$(CURDIR) \
-  OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(CURDIR)/tools/layout_settings.tcl NUM_CORES=$(NUM_CORES) $(2)
+  OPENROAD_EXE=$(LAYOUT_EXE) PRE_FLOORPLAN_TCL=$(CURDIR)/tools/layout_settings.tcl \
+  REPAIR_OPTIONS_TCL=$(CURDIR)/tools/repair_options.tcl NUM_CORES=$(NUM_CORES) $(2)
 
 # $(call layout_script,script,log): a script of our own in the layout tool
 layout_script = $(LAYOUT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(1) > $(2) 2>&1 \
