@@ -56,10 +56,11 @@ export HOLD_SLACK_MARGIN = 5
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
-# sign-off's extraction reads the worst hold path 2.1 ps tighter than the flow's, so 3 ps at sign-off needs 5 here
-export ROUTED_HOLD_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+# sign-off's extraction reads the worst hold path 2.1 ps tighter than the flow's, so 3 ps at sign-off needs 6 here
+export ROUTED_HOLD_MARGIN = 6
+export ECO_HOLD_MARGIN = 6
 
 # finishing
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

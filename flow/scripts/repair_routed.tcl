@@ -4,6 +4,7 @@ if {![info exists ::routed_hold_margin]} {
 }
 
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(REPAIR_OPTIONS_TCL)
 
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
@@ -188,7 +189,9 @@ for {set round 1} {$unbalanced && $round <= 4} {incr round} {
 }
 
 # setup, hold and limits
-if {$misses} {
+# The nets routed again after a repair read up to 2 ps apart from the estimate that chose it, so each round is
+# judged on a fresh extraction.
+for {set round 1} {$misses && $round <= 3} {incr round} {
   make_room $block
   set before [layout_state $block]
   global_route -start_incremental
@@ -199,13 +202,15 @@ if {$misses} {
   }
   # Setup repair runs only where setup fails, since on a routed layout it would size cells on paths that meet too.
   if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_cell_moves
+    repair_timing -setup -setup_margin 0 {*}$::routed_repair_options
   }
   if {[worst_slack -min] < $::routed_hold_margin} {
-    repair_timing -hold -hold_margin $::routed_hold_margin -hold_missed_only -skip_cell_moves
+    repair_timing -hold -hold_margin $::routed_hold_margin {*}$::hold_repair_options {*}$::routed_repair_options
   }
   legalize_changed $block [lindex $before 0]
   reroute_changed $block $before
+  extract_routed routed_repair_$round
+  set misses [routed_misses]
 }
 
 if {$::fillers_removed} {

@@ -2,3 +2,5 @@
 # share of their tracks for the detailed router than of the lower layers.
 set_global_routing_layer_adjustment M4 $::env(BAND_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment M6 $::env(BAND_LAYER_ADJUSTMENT)
+
+source [file join [file dirname [info script]] global_route_repair.tcl]
