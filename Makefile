@@ -143,7 +143,7 @@ FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macro
   flow/scripts/engine_grid.tcl flow/scripts/engine_pins.tcl flow/scripts/scan_swap.tcl
 PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl
 CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl \
-  flow/scripts/memory_clocks.tcl tools/repair_options.tcl
+  flow/scripts/memory_clocks.tcl flow/scripts/scan_order.tcl tools/repair_options.tcl
 ROUTE_INPUTS.$(ENGINE) := flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl tools/repair_options.tcl
 FINAL_INPUTS.$(ENGINE) := flow/scripts/final_timing.tcl
 $(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE).json))
@@ -158,7 +158,8 @@ FLOORPLAN_INPUTS.$(TOP) := flow/scripts/wire_rc.tcl flow/scripts/top_macros.tcl 
   flow/scripts/top_grid.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl \
   $(addprefix $(BUILD)/$(ENGINE)/views/$(ENGINE),.lef _ss.lib _ff.lib)
 PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/strip_join.tcl flow/scripts/edge_registers.tcl flow/scripts/scan_stitch.tcl
-CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl tools/repair_options.tcl
+CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl flow/scripts/scan_order.tcl \
+  tools/repair_options.tcl
 ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl \
   flow/scripts/engine_clocks.tcl tools/repair_options.tcl \
   flow/scripts/edge_registers.tcl $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock

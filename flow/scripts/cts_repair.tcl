@@ -85,6 +85,8 @@ foreach entry $::detached_memory_clocks {
 }
 global_connect
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # read the constraints again, because port budgets follow the built tree
 # The wires are estimated first, so that the register nearest the mean clock arrival is picked on them, as
 # sign-off picks it on extracted wires. The loads that the constraints set need the estimate again.
