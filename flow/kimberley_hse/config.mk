@@ -41,8 +41,6 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.40
-# sign-off's extraction read a long net 0.5% over its 320 ps slew limit where the flow's read it under
-export SLEW_MARGIN = 5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_regions.tcl
 export ENGINE_STRIP_HEIGHT = 14
 export ENGINE_EDGE_DEPTH = 3
@@ -63,6 +61,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
 export BAND_LAYER_ADJUSTMENT = 0.15
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
 export ROUTED_HOLD_MARGIN = 3
+# sign-off's extraction read a long net 0.5% over its 320 ps slew limit where the flow's read it under
+export ROUTED_SLEW_MARGIN = 5
 export ECO_HOLD_MARGIN = 3
 export ENGINE_CLOCK_FILE = $(ENGINE_VIEWS)/hse_engine_ss.clock
 export ENGINE_CLOCK_GATE_CELLS = $(foreach size,2 3 4 5,$(foreach vt,R L,ICGx$(size)_ASAP7_75t_$(vt)))

@@ -34,15 +34,18 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow [lindex $spef_files 0]
 read_spef -corner fast [lindex $spef_files 1]
 
+set ::routed_slew_margin [expr {[info exists ::env(ROUTED_SLEW_MARGIN)] ? $::env(ROUTED_SLEW_MARGIN) : 0}]
+
 proc routed_misses {} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  set slew [sta::max_slew_violation_count]
+  set slew_room [expr {100.0 * [sta::max_slew_check_slack_limit]}]
   set capacitance [sta::max_capacitance_violation_count]
   set fanout [sta::max_fanout_violation_count]
-  utl::report [format "Routed: setup %.1f ps, hold %.1f ps, over the limits: slew %d, capacitance %d, fanout %d" \
-    $setup $hold $slew $capacitance $fanout]
-  return [expr {$setup < 0 || $hold < $::routed_hold_margin || $slew + $capacitance + $fanout > 0}]
+  utl::report [format "Routed: setup %.1f ps, hold %.1f ps, slew %.1f%% under its limit, over the limits:\
+    capacitance %d, fanout %d" $setup $hold $slew_room $capacitance $fanout]
+  return [expr {$setup < 0 || $hold < $::routed_hold_margin || $slew_room < $::routed_slew_margin
+    || $capacitance + $fanout > 0}]
 }
 
 # what each cell is and where it stands, and the pins of each signal net
@@ -195,11 +198,7 @@ for {set round 1} {$misses && $round <= 3} {incr round} {
   make_room $block
   set before [layout_state $block]
   global_route -start_incremental
-  if {[info exists ::env(SLEW_MARGIN)]} {
-    repair_design -slew_margin $::env(SLEW_MARGIN)
-  } else {
-    repair_design
-  }
+  repair_design -slew_margin $::routed_slew_margin
   # Setup repair runs only where setup fails, since on a routed layout it would size cells on paths that meet too.
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0 {*}$::routed_repair_options
