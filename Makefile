@@ -91,6 +91,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/route.sum
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/final.sum
 	$$(call layout_flow,$(1),do-finish do-gds)
+	$$(foreach corner,SS FF,$$(call final_timing,$(1),$$(corner),$(3))$$(newline))
 	touch $$@
 
 $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.sum
@@ -121,6 +122,14 @@ endef
 define newline
 
 
+endef
+
+# the flow's final setup and hold, one corner a session
+define final_timing
+	TIMING_CORNER=$(2) TIMING_DB=$(call results,$(1))/6_final.odb TIMING_SPEF=$(call results,$(1))/6_final.spef \
+	  TIMING_SDC=$(3) TIMING_MACRO_LIBS="$(subst CORNER,$(VIEW_NAME.$(2)),$(VIEW_LIBS.$(1)))" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TIMING_REPORT=$(BUILD)/$(1)/reports/final_timing_$(2).rpt \
+	  $(call layout_script,flow/scripts/final_timing.tcl,$(BUILD)/$(1)/logs/final_timing_$(2).log)
 endef
 
 # one session for each corner, so that no view takes another corner's timing

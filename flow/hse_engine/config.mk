@@ -58,9 +58,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
-# sign-off's extraction reads the worst hold path 2.1 ps tighter than the flow's, so 3 ps at sign-off needs 6 here
+# with both corners loaded the repair read the worst hold 2.4 ps looser than sign-off, so 3 ps there needs 6 here
 export ROUTED_HOLD_MARGIN = 6
 export ECO_HOLD_MARGIN = 6
-
-# finishing
-export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -69,6 +69,3 @@ export ENGINE_CLOCK_GATE_CELLS = $(foreach size,2 3 4 5,$(foreach vt,R L,ICGx$(s
 export ENGINE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export ENGINE_CLOCK_TOLERANCE = 8
 export ECO_CLOCK_TOLERANCE = 12
-
-# finishing
-export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

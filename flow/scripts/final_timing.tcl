@@ -1,16 +1,28 @@
-# The stage's constraints count port budgets from the register that the clock tree stage found nearest the mean
-# clock arrival on estimated wires. Sign-off picks it on the extracted layout, so the constraints are read again
-# here, and the parasitics after them, before the flow's final figures are taken.
-set ::clock_tree_built 1
-source $::env(HSE_SDC)
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+set corner $::env(TIMING_CORNER)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-set report [open $::env(REPORTS_DIR)/6_final_timing.rpt w]
-foreach corner {slow fast} {
-  puts $report [format "%s setup_worst_slack %.2f hold_worst_slack %.2f" $corner \
-    [worst_slack -scene $corner -max] [worst_slack -scene $corner -min]]
+# one corner a session, as sign-off times it, because with both corners loaded the port budgets' reference register
+# is the one nearest the mean at both, which read the engine's worst hold 1.3 ps looser than its own corner does
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
 }
+foreach lib $::env(TIMING_MACRO_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(TIMING_DB)
+
+# The constraints come after the parasitics, because port budgets count from the register nearest the mean clock
+# arrival on the extracted wires. The loads that they set need the parasitics again.
+read_spef $::env(TIMING_SPEF)
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(TIMING_SPEF)
+
+set report [open $::env(TIMING_REPORT) w]
+puts $report [format "%s setup_worst_slack %.2f hold_worst_slack %.2f" $corner [worst_slack -max] [worst_slack -min]]
 close $report
-report_checks -path_delay min -scene fast -format full_clock_expanded >> $::env(REPORTS_DIR)/6_final_timing.rpt
+report_checks -path_delay min -format full_clock_expanded >> $::env(TIMING_REPORT)
+report_checks -path_delay max -format full_clock_expanded >> $::env(TIMING_REPORT)
