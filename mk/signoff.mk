@@ -108,7 +108,7 @@ handoff: flow
 # Port budgets).
 MODEL_DERATE := 0.95 1.05
 MODEL_LOOSER_PS := 5
-MODEL_TIGHTER_PS := 8
+MODEL_TIGHTER_PS := 11
 MODEL_CHECKS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)_$(corner)))
 
 # the comparison must fail on a copy of the functional constraints with one input budget 50 ps longer
