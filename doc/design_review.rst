@@ -146,8 +146,8 @@ low where it touches only how the files read.
    * - V4
      - Hold repair added 1,628 buffers at the top before routing, up to nine of them on one CDF input path, which then held 77 to 85 ps of hold slack at FF. Repair margins of 8 to 15 ps were stacked on the 10 ps hold uncertainty.
      - medium
-     - The margins follow the measured difference between the flow's final hold and sign-off's. They are 5 ps before routing and 3 ps after in the engine, and 4 ps and 3 ps at the top. The hold report gives each level's hold buffers by class (``make hold-report``).
-     - The hold report, and the run record Hold margins.
+     - The margins follow the measured difference between the flow's final hold and sign-off's. They are 5 ps before routing and 6 ps after in the engine, and 4 ps and 3 ps at the top, and every repair pads only ends that miss its margin. The hold report gives each level's hold buffers by class (``make hold-report``).
+     - The hold report, and the run records Hold margins and Hold buffers.
    * - V5
      - The testbench notes did not list the mutants that survived, and two branches of ``hse_rc`` were never taken.
      - medium
@@ -166,8 +166,8 @@ low where it touches only how the files read.
    * - V8
      - The hand-off SDCs count every port budget from ``-reference_pin`` on a register's clock pin inside the block. A chip-level run on the top's Liberty model and abstract has no such pin, so it had no constraint to apply at the block's ports. The models had never been timed against the block, and their setup arcs, written without the derate, read the inputs up to 31.5 ps looser than the layout.
      - high
-     - ``make handoff`` writes a port-only SDC for each mode, whose budgets count from the clock at the block's port with the reference register's clock arrival of the final layout added (Integration, Port budgets). The top's models keep the block's derate in their setup and hold arcs.
-     - The hand-off read-back, which times the models in a chip of one instance against the routed top at every port group (within 5 ps looser and 30 ps tighter) and must fail on a copy with a budget 50 ps longer, and the run record Timing models at the chip.
+     - ``make handoff`` writes a port-only SDC for each mode, whose budgets count from the clock at the block's port with the reference register's clock arrival of the final layout added (Integration, Port budgets). The models of both levels keep the block's derate in their setup and hold arcs.
+     - The hand-off read-back, which times the models in a chip of one instance against the routed top at every port group (within 5 ps looser and 11 ps tighter, with the layout's reconvergence credit off) and must fail on a copy with a budget 50 ps longer, and the run record Timing models at the chip.
    * - V9
      - The README named release 1.0 only as the commit tagged ``v1.0``, and the repository as delivered holds the branch and no tag.
      - medium
@@ -178,3 +178,8 @@ low where it touches only how the files read.
      - medium
      - The case ``queuelimit`` reaches that state at each engine, with a segment ID and a skip flag of 13 bits each from position 14 or 15. The mutant writes the ninth value over the first, and the bytes differ from the reference model's.
      - The testbench's ``+test=carry`` run, and the sign-off mutants (engine 27 of 30 and 20 of 20, with mutant 14 caught).
+   * - V11
+     - The engine's Liberty models, which the top's flow and sign-off read, carried no derate in their setup and hold arcs, while the top's did. On e11 they read every engine input 4 to 25 ps looser than the routed engine (``rec_age``, setup at SS), so the top's paths into the engines were timed without the block's 5%.
+     - medium
+     - The engine's models are written as the top's are, and ``make handoff`` checks them against the routed engine at 100 port groups, with a copy whose record inputs' budget is 50 ps longer that must fail. The top was laid out again on them. Flat timing across both levels stays the figure of record at the boundary.
+     - The hand-off read-back (``model_timing_hse_engine`` and its control), and the run record Timing models at the chip.

@@ -401,7 +401,10 @@ at which ``hse_rc`` is timed alone.
 The engine's clock insertion is about 200 ps. The top's tree is balanced against
 it, so that top flops facing an engine are clocked within 30 ps of the engine's
 registers, and flat timing across both levels checks this. The memories' clock
-pins hang on the register tree, not on a separate macro tree. Synthesis uses RVT
+pins hang on the register tree, not on a separate macro tree, each on a buffer
+of its own that is taken from as high in the tree as the memory's 50 ps of
+hold asks, so that the memories are clocked before the registers that write
+them. Synthesis uses RVT
 and LVT cells, and timing repair may add SLVT cells up to the limit above.
 
 Floorplan
@@ -606,8 +609,9 @@ outputs tied low and stitched by the flow. At four engines there are 22 chains
      - the ring's flops
 
 No chain mixes clocks, and none ends on a synchronizer's first stage. Chains are
-stitched by location after the first global placement, and the order and length
-of each chain are reported. ASAP7's scan flop has only an inverted output, so
+stitched by location after the first global placement and ordered again once
+the clock tree is built, so that a link stays within one clock leaf where it
+can, and the order and length of each chain are reported. ASAP7's scan flop has only an inverted output, so
 a chain may invert, and the shift simulation allows for it. Every clock gate
 passes the clock while ``scan_en`` is 1, so every flop shifts. A chain of 850
 flops loads in 8.5 us at 100 MHz.

@@ -274,6 +274,96 @@ estimate.
      - 0
      - 4,574
      - Outline at 62% and overflow before detailed routing
+   * - e13
+     - ``hse_engine``
+     - views
+     - +14.0
+     - 0
+     - +5.3
+     - not recorded
+     - 0
+     - 2,761
+     - Hold buffers
+   * - t15
+     - ``kimberley_hse``
+     - views
+     - +53.4
+     - 0
+     - +5.6
+     - 15
+     - 0
+     - 4,477
+     - Hold buffers
+   * - t16
+     - ``kimberley_hse``
+     - views
+     - +44.8
+     - 0
+     - +6.2
+     - not recorded
+     - 0
+     - not recorded
+     - Hold buffers
+   * - e14
+     - ``hse_engine``
+     - views
+     - +15.4
+     - 0
+     - +3.3
+     - not recorded
+     - 0
+     - not recorded
+     - Hold buffers
+   * - t17
+     - ``kimberley_hse``
+     - views
+     - +49.4
+     - 0
+     - +2.9
+     - not recorded
+     - 0
+     - not recorded
+     - Hold buffers
+   * - e15
+     - ``hse_engine``
+     - views
+     - +15.4
+     - 0
+     - +6.1
+     - not recorded
+     - 0
+     - 2,710
+     - Hold buffers
+   * - t18
+     - ``kimberley_hse``
+     - views
+     - +53.4
+     - 0
+     - +4.3
+     - 19
+     - 0
+     - 4,411
+     - Hold buffers
+   * - e16
+     - ``hse_engine``
+     - views
+     - +15.7
+     - 0
+     - +4.7
+     - 2
+     - 0
+     - 2,708
+     - Hold buffers
+   * - t19
+     - ``kimberley_hse``
+     - views
+     - +53.0
+     - 0
+     - +4.4
+     - 10
+     - 0
+     - 4,379
+     - Hold buffers
 
 Slack of the same runs at the earlier stages, against the target of -45 ps
 before routing:
@@ -358,6 +448,13 @@ the engine's ports.
 
 ``make flow`` took 2 min 56 s for e7 and t6 from the RTL, on eight threads,
 and 1 min 39 s for t7 from the top's synthesis.
+
+e13 to e16 and t15 to t19 are release 1.1's layouts, on six or eight threads
+(e12, the memory clocks with the engine's margin after routing at 3 ps, gave
+the same hold buffers as e13). Their slacks up to e15 and t18 are the final
+report's, with both corners loaded, and those of e16 and t19 the flow's own
+session at each corner. Hold buffers gives what each of them changed; t16 was
+not kept.
 
 Sign-off runs
 -------------

@@ -1,9 +1,9 @@
 Hold margins
 ============
 
-The flow repairs hold twice: after the clock tree on estimated wires, with
-``HOLD_SLACK_MARGIN``, and after detailed routing on extracted wires, with
-``ROUTED_HOLD_MARGIN``. Both margins came on top of the specification's 10 ps
+The flow repairs hold after the clock tree and after global routing on
+estimated wires, with ``HOLD_SLACK_MARGIN``, and after detailed routing on
+extracted wires, with ``ROUTED_HOLD_MARGIN``. Both margins came on top of the specification's 10 ps
 of hold uncertainty, which the constraints already carry. Until e9 and t11
 they were 15 and 12 ps in the engine and 8 and 10 ps at the top.
 
@@ -39,8 +39,32 @@ other logic.
      - 157.0
      - 3,089
      - 266.6
+   * - e13 with t15
+     - 5 and 5, 4 and 3
+     - 1,043
+     - 86.0
+     - 3,040
+     - 250.0
+   * - e14 with t17
+     - 5 and 5, 4 and 3, only missed ends
+     - 464
+     - 38.9
+     - 1,392
+     - 118.7
+   * - e15 with t18
+     - 5 and 6, 4 and 3, only missed ends
+     - 476
+     - 39.5
+     - 1,671
+     - 142.1
+   * - e16 with t19
+     - 5 and 6, 4 and 3, only missed ends
+     - 434
+     - 36.7
+     - 1,436
+     - 119.7
 
-By class, on e11 with t14:
+By class, on e11 with t14 (release 1.0.1):
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +95,85 @@ By class, on e11 with t14:
      - 590
      - 50.6
 
+By class in release 1.1, engine and top (Hold buffers tells what each layout
+changed). Memory pins count the chains that end in logic ahead of a memory:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - e13
+     - e14
+     - e15
+     - e16
+     - t15
+     - t17
+     - t18
+     - t19
+   * - scan path
+     - 455
+     - 67
+     - 77
+     - 36
+     - 1,443
+     - 188
+     - 332
+     - 70
+   * - input port
+     - 431
+     - 390
+     - 390
+     - 391
+     - 1,024
+     - 958
+     - 1,009
+     - 1,111
+   * - memory pins
+     - 141
+     - 0
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - output port
+     - 0
+     - 0
+     - 0
+     - 0
+     - 28
+     - 0
+     - 0
+     - 0
+   * - flop and other logic
+     - 16
+     - 7
+     - 7
+     - 7
+     - 545
+     - 246
+     - 330
+     - 255
+   * - total
+     - 1,043
+     - 464
+     - 476
+     - 434
+     - 3,040
+     - 1,392
+     - 1,671
+     - 1,436
+   * - area (um2)
+     - 86.0
+     - 38.9
+     - 39.5
+     - 36.7
+     - 250.0
+     - 118.7
+     - 142.1
+     - 119.7
+
 In the engine, 771 buffers whose chains end in logic lead to memory pins on
 their worst path, so they are counted with the memories here. The memories
 need 50 ps of hold at every corner. At the top, 1,247 of the 3,089 buffers are
@@ -99,12 +202,44 @@ and sign-off's on the same layout:
      - +4.1
      - +4.5
      - +0.4
+   * - e13
+     - +5.3
+     - +3.2
+     - -2.1
+   * - e15
+     - +6.1
+     - +4.5
+     - -1.6
+   * - e16
+     - +4.7 (FF alone; +6.0 with both corners loaded)
+     - +3.6
+     - -1.1
+   * - t18
+     - +4.3
+     - +4.3
+     - 0.0
+   * - t19
+     - +4.4 (FF alone)
+     - +4.5
+     - +0.1
 
-The margins after routing are 3 ps at both levels. The engine's difference
-grew to 5 ps on e11, whose worst hold path at sign-off is a scan link
-(``u_seq.next_row[3]`` to ``seg_enable``) that the flow's repair after routing
-saw at 7.3 ps. Sign-off still passes there, and the flat timing of both levels
-gives the figure inside the top (Sign-off records).
+Until e15 the flow's figure is its final report's, with both corners loaded
+and the stage's constraints; from e16 on it is the flow's own session at FF
+(``reports/final_timing_FF.rpt``). Sign-off's hold report for e11 gives
+``cdfl_data[15]`` into ``load_data[15]`` as its worst path (+2.3 ps at FF in
+both modes), not the scan link that this record named before. The 5 ps gap on
+that path came from the reference register of the port budgets, which the flow
+picked before any parasitics were read and kept to its final report (3.1 ps),
+and from sign-off's own extraction (1.1 ps); the last 1.1 ps was not traced
+(Hold buffers).
+
+The repair after routing works with both corners loaded, where the engine of
+e16 read 2.4 ps looser than sign-off, so the engine's margin after routing is
+6 ps for 3 ps at sign-off. At the top sign-off reads 0 to 0.4 ps looser than
+the flow, and the margin stays 3 ps. The ECO takes the same margins. The
+margins before routing (5 ps in the engine and 4 ps at the top) keep repair
+after routing small. From e14 on every repair pads only ends that miss its
+margin, and the top's repair after routing keeps 5% slew margin.
 
 Scan-path buffers stand only on links between two clock leaves. On the top's
 first core chain, 157 of 1,487 flop-to-flop links carry buffers, none of them
@@ -115,7 +250,8 @@ clock tree was tried: each run of six flops took the order of least wire plus
 2 um for each ps of late capture, on the tree's arrivals. It took 183 of 1,842
 buffers off the top's repair after the tree and 80 of 1,399 off the engine's,
 and the first global route then overflowed by 10 and 2 tracks, against 3 and
-0. It was not kept.
+0. It was not kept. Release 1.1 orders the chains after the tree again, with
+each link priced on the whole net that drives it (Hold buffers).
 
 The input ports keep 1,085 buffers over 382 endpoints at the top, 2.8 an
 endpoint, against a minimum input delay of 0 at the mean clock arrival. The

@@ -41,3 +41,16 @@ Latencies are at the slow corner without derates, from the extracted layout.
 The memories still come about 10 ps after the latest register, since a BUFx8
 is slower into their clock pins than the leaves into theirs. Setup and the
 hold margin at the memories' inputs both allow it.
+
+Clock arrival schedule
+----------------------
+
+With each memory's buffer at the leaves' level, the memories' inputs fell 5 to
+23 ps short of their 50 ps hold at FF, and repair spent 1,130 buffers an engine
+on them. From e12 on each buffer moves up the tree, and delay stages go back
+below it, until the memory's inputs meet the hold margin, as long as their
+setup holds (``flow/scripts/memory_clocks.tcl``). On e16 the memories are
+clocked 15 to 42 ps before the registers at SS and 10 to 23 ps before them at
+FF, their inputs need no hold buffer, and the CDF banks' read paths keep +30.5
+to +43.1 ps at SS against +27.1 to +34.3 on e11. Hold buffers gives the
+schedule of each memory and the slacks on both sides of it.
