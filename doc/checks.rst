@@ -145,34 +145,35 @@ midway between early and late, is compared. Every pair is listed in
      - worst pair skew (ps)
      - pairs over 30 ps
    * - ``func``, SS
-     - +23.8
-     - +19.7
-     - +52.4
-     - 1,168 of 3,036
+     - +14.6
+     - +16.2
+     - 23.5
+     - 0 of 3,036
    * - ``func``, FF
-     - +201.0
-     - +5.6
-     - +34.8
-     - 108 of 3,036
+     - +205.1
+     - +4.4
+     - 18.8
+     - 0 of 3,036
    * - ``shift``, SS
-     - +730.0
-     - +19.7
-     - +52.4
-     - 1,168 of 3,036
+     - +721.5
+     - +16.2
+     - 23.5
+     - 0 of 3,036
    * - ``shift``, FF
-     - +824.9
-     - +5.6
-     - +34.8
-     - 108 of 3,036
+     - +821.6
+     - +4.4
+     - 18.8
+     - 0 of 3,036
 
-All 22,921 registers, the 24 memories among them, are clocked in every
-session. The worst setup path runs from a CDF bank's read data to a register of
-``fl`` in engine 0. The worst hold path is a scan link from the distributor's
-record register to the CDF port manager's save register beside engine 3. The boundary skew fails. The top's ``clk`` flops
-are clocked 356 ps after the clock edge on average at SS, while the engines'
-flops are clocked 320 to 345 ps after it (the engine's pin at 122 to 146 ps and
-198 ps of the engine's own tree), so the top's registers that face an engine
-are late by up to 52 ps. The worst pairs are the save data of engine 1.
+The figures on this page are those of the own checks of one ``make signoff``
+from a clean checkout of commit 7042064, on e16 with t19. All 22,922
+registers, the 24 memories among them, are clocked in every session. The worst
+setup path runs from a CDF bank's read data (``u_cdf.g_bank[2]``) to a register
+of ``cod_fl3`` in engine 0. The worst hold path is a scan link from the CDF port
+manager's write skid register to its write data register. The worst pair is
+engine 3's ``load_data[20]`` against the CDF port manager's edge register that
+feeds it, 23.5 ps apart at SS, since the engines' flops are clocked 3 to 18 ps
+after the top's at FF.
 
 Clock trees
 -----------
@@ -198,26 +199,27 @@ the check fails only where a register has no clock or a level has no flop.
    * - ``hse_engine``, each copy
      - ``clk``
      - 3,828 flops
-     - 198 (192 to 207), 14.4
-     - 107 (102 to 113), 10.7
+     - 207 to 211 (201 to 221), 16.4
+     - 113 to 116 (108 to 123), 12.2
    * - ``hse_engine``, each copy
      - ``clk``
      - 6 memories
-     - 220 (214 to 227), 13.0
-     - 117 (115 to 124), 8.1
+     - 178 to 181 (157 to 190), 29.3
+     - 96 to 99 (87 to 104), 13.7
    * - ``kimberley_hse``
      - ``clk``
-     - 7,438 flops
-     - 356 (343 to 369), 25.8
-     - 190 (179 to 202), 22.8
+     - 7,439 flops
+     - 362 (350 to 371), 21.4
+     - 192 (182 to 202), 20.8
    * - ``kimberley_hse``
      - ``ring_clk``
      - 147 flops
-     - 79 (74 to 93), 19.0
-     - 41 (37 to 49), 12.2
+     - 88 (85 to 89), 4.2
+     - 46 (45 to 46), 1.7
 
-The engines' ``clk`` pins are reached 122 to 146 ps after the clock edge at SS,
-and 62 to 86 ps at FF.
+The engines' ``clk`` pins are reached 155 to 167 ps after the clock edge at SS,
+and 80 to 93 ps at FF. The memories are clocked before the engine's flops by
+their schedule (Specification, Timing).
 
 IR drop
 -------
@@ -279,31 +281,25 @@ instance by instance.
      - limit
      - result
    * - ``hse_engine``
-     - 14.9 (cells 4.9, memories 10.0)
-     - 72,785 of 72,785 (copy 1)
-     - 0.116% (0.81 mV, VDD)
+     - 14.7 (cells 4.7, memories 10.0)
+     - 69,266 of 69,266 (copy 1)
+     - 0.124% (0.87 mV, VSS)
      - 0.5%
      - pass
    * - ``kimberley_hse``
-     - 66.1 (cells 6.6, four engines 59.5)
-     - 99,725 of 99,725
-     - 0.629% (4.40 mV, VSS)
+     - 65.1 (cells 6.5, four engines 58.6)
+     - 97,115 of 97,115
+     - 0.620% (4.34 mV, VSS)
      - 2.5%
      - pass
 
-The window ran 22,189 cycles. Engine 1 was dumped with 11,095 symbols, while
-engine 0 coded 11,085 because it waited 18 cycles for records. The two levels'
-drops add to 0.75%. The top's 6.6 mW of cells is close to the 7.54 mW that the
-sign-off command measured over the same workload on an earlier top layout.
-With every input toggling at 0.1 of the clock rate instead, the same layouts
-give 21.0 mW for the engine's cells and 23.3 mW for the top's, and drops of
-0.644% in the engine and 1.31% at the top, so the engine would fail. The
-memories' read data is X in the simulation after a cycle without an access,
-and the timer counts each change to or from X as half a transition. Holding
-the last value instead changes the engine's cell power by less than 0.1%. The
-sign-off command gave 0.076% for the engine's layout, but its power table was
-of another engine layout and it had not yet run on the top's. These figures
-come from a later flow run than the others on this page.
+The window ran 22,189 cycles, and engine 1 was dumped with 11,095 symbols. The
+two levels' drops add to 0.74%. The sign-off command gave 0.074% for the engine
+and 1.461% for the top, with the memories' Liberty power. With every input
+toggling at 0.1 of the clock rate instead, an earlier engine layout gave 0.644%
+and would fail, so the recorded activity is what holds the engine within its
+share. The memories' read data is X in the simulation after a cycle without an
+access, and the timer counts each change to or from X as half a transition.
 
 SLVT share
 ----------

@@ -183,3 +183,44 @@ low where it touches only how the files read.
      - medium
      - The engine's models are written as the top's are, and ``make handoff`` checks them against the routed engine at 100 port groups, with a copy whose record inputs' budget is 50 ps longer that must fail. The top was laid out again on them. Flat timing across both levels stays the figure of record at the boundary.
      - The hand-off read-back (``model_timing_hse_engine`` and its control), and the run record Timing models at the chip.
+
+Release 1.1 targets
+-------------------
+
+The targets of release 1.1, which takes back the area and power that hold
+repair spent, each with the run that meets it or the reason it is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - result on e16 with t19
+     - run, or reason
+   * - hold buffers at most 5,200 in the flat design, at most 450 um2, memory pins at most 250 an engine
+     - 3,172 buffers, 266.4 um2, no memory-pin buffer
+     - ``make hold-report``; run record Hold buffers
+   * - sign-off power at or below 1.0.1's at each level
+     - engine 20.697 mW (20.751), top 89.621 mW (89.862)
+     - e16-s1, t19-s1
+   * - cell area falls by at least the hold buffers' area removed
+     - engine 121.2 um2 for 120.3 um2, top 155.3 um2 for 146.9 um2
+     - e16-s1, t19-s1
+   * - sign-off hold at least +3 ps at both levels
+     - engine +3.6 ps, top +4.5 ps
+     - e16-s1, t19-s1
+   * - the flow's final hold within 2 ps of sign-off's, e11's gap explained, margins from measured differences
+     - engine 1.1 ps apart, top 0.1 apart (+4.4 against +4.5); e11's gap traced to the budgets' reference register and sign-off's extraction, 1.1 ps of it not traced
+     - run records Hold margins and Hold buffers
+   * - SIGNOFF PASS with the lock check, the release bars, flat timing, own checks
+     - SIGNOFF PASS at both levels with the lock check (e16-s2, 28 checks; t19-s2, 30) and with the release bars (e16-r1, t19-r1); own checks 7 of 7, flat +14.6 ps setup and +4.4 ps hold, boundary skew 23.5 ps
+     - e16-s2, t19-s2, e16-r1, t19-r1, own checks
+   * - the engine's models with the derate, checked (V11)
+     - 100 group checks within 4.2 ps looser and 10.5 ps tighter
+     - ``make handoff``
+   * - the top's overflow after the first global route
+     - 10 tracks, 3 on t14; the engine's 2 tracks, 0 on e11
+     - missed: the top's band congestion moves with the engine's models; the engine's cause was not found (run record Hold buffers)
+   * - input port hold buffers taken off at their cause
+     - 391 an engine and 1,111 at the top, the largest class
+     - missed: two schedules of the port registers' clocks moved the shortfall onto the registers' own fanout (run record Hold buffers)

@@ -665,6 +665,60 @@ from the workload at TT.
      - 89.86
      - 39 min
      - Top sign-off
+   * - e16-s1
+     - ``hse_engine``
+     - PASS
+     -
+     - +15.2
+     - +3.6
+     - 20.70
+     - 19 min
+     - Engine sign-off
+   * - t19-s1
+     - ``kimberley_hse``
+     - PASS
+     -
+     - +59.6
+     - +4.5
+     - 89.62
+     - 41 min
+     - Top sign-off
+   * - e16-s2
+     - ``hse_engine``
+     - PASS
+     -
+     - +15.2
+     - +3.6
+     - 20.70
+     - 20 min
+     - Engine sign-off
+   * - t19-s2
+     - ``kimberley_hse``
+     - PASS
+     -
+     - +59.6
+     - +4.5
+     - 89.62
+     - 41 min
+     - Top sign-off
+   * - e16-r1
+     - ``hse_engine``
+     - PASS (release)
+     -
+     - +15.2
+     - +3.6
+     - 20.70
+     - 18 min
+     - Engine sign-off
+   * - t19-r1
+     - ``kimberley_hse``
+     - PASS (release)
+     -
+     - +59.6
+     - +4.5
+     - 89.62
+     - 42 min
+     - Top sign-off
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -688,6 +742,21 @@ passed 27 and 29 checks; ``signoff lock`` passed in the working folder. The
 own checks passed, 7 of 7, with the figures above. e11-r2 and t14-r2 are
 ``signoff run --release`` in the same checkout, with eight jobs.
 
+e16-s1 and t19-s1 are whole runs with ``--record`` in a clean checkout of
+commit 61626bf beside the locked limits, so the lock check applied, and they
+wrote release 1.1's figures of record. An earlier ``make signoff`` from that
+checkout failed the engine's ``record`` check on the old figures and was
+stopped. e16-s2 and t19-s2 are the sign-off steps of one ``make signoff`` from
+a clean checkout of commit 7042064, also beside the locked limits, with eight
+flow threads and eight sign-off jobs, which took 80 minutes with its flow, ECO
+round and own checks. It rebuilt e16 and t19 with routed databases identical
+byte for byte to those of the earlier checkout. The ECO round repaired nothing.
+At the top it took the fillers out and put them back while it tried engine 3's
+clock balance, which no step improves, so its database differs from the base
+in fillers only (every other cell has the same master, place and orientation).
+The own checks passed, 7 of 7: the scan shift through all 22 chains, flat timing (setup +14.6 ps, hold +4.4 ps, boundary skew 23.5 ps against 30 ps), the clock trees, and the drop with the sustained workload's activity (0.124% in the engine, 0.620% at the top). e16-r1 and t19-r1 are ``signoff run --release`` in the same
+checkout, with eight jobs.
+
 Hand-off runs
 -------------
 
@@ -697,3 +766,9 @@ check of the top's timing models against the routed top passed 160 group
 checks, within 3.8 ps looser and 26.6 ps tighter, and failed on a copy of the
 constraints with a budget 50 ps longer, as it must. The record is Timing
 models at the chip.
+
+``make handoff`` in the clean checkout of commit 7042064, on e16 with t19, read
+back 43 of 43 views and checks. The models of both levels agree with their
+routed layouts, the engine's within 4.2 ps looser and 10.5 ps tighter at 100
+group checks and the top's within 3.8 and 5.8 ps at 160, and each control copy
+with a budget 50 ps longer fails as it must (Timing models at the chip).

@@ -174,6 +174,68 @@ changed). Memory pins count the chains that end in logic ahead of a memory:
      - 142.1
      - 119.7
 
+Power at sign-off (workload at TT, mW), split as sign-off reports it. The
+top's figures are its own logic, without the four engines, which it counts
+with each engine's own figure (83.003 mW with e11, 82.787 with e16). e15 and
+t18 were timed by sign-off's power check alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - e11
+     - e15
+     - e16
+     - t14
+     - t18
+     - t19
+   * - total
+     - 20.751
+     - 20.708
+     - 20.697
+     - 6.859
+     - 7.123
+     - 6.834
+   * - combinational
+     - 1.156
+     - 1.093
+     - 1.090
+     - 0.438
+     - 0.437
+     - 0.426
+   * - sequential
+     - 1.362
+     - 1.371
+     - 1.365
+     - 3.024
+     - 3.029
+     - 3.029
+   * - clock
+     - 1.560
+     - 1.569
+     - 1.568
+     - 3.397
+     - 3.657
+     - 3.379
+   * - memories
+     - 16.673
+     - 16.674
+     - 16.673
+     - 0
+     - 0
+     - 0
+   * - leakage, of the total
+     - 0.783
+     - 0.780
+     - 0.779
+     - 0.009
+     - 0.016
+     - 0.017
+
+The hold buffers' share is in combinational power: it falls by 0.066 mW in the
+engine and 0.012 mW at the top. t18's clock tree took 0.26 mW more with the
+slew margin that reached its repair, and t19's does not.
+
 In the engine, 771 buffers whose chains end in logic lead to memory pins on
 their worst path, so they are counted with the memories here. The memories
 need 50 ps of hold at every corner. At the top, 1,247 of the 3,089 buffers are

@@ -1,8 +1,8 @@
 Pictures
 ========
 
-The pictures in ``images/`` are the flow's own, drawn from the DEF of run e11
-(engine) and run t14 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
+The pictures in ``images/`` are the flow's own, drawn from the DEF of run e16
+(engine) and run t19 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
 pixels with ``convert -resize 600x600``. Congestion is the global router's
 usage per tile, from blue (free) to red (full).
 

@@ -234,3 +234,46 @@ every figure within 2% of those of record:
 
    PASS  record       19 of 19 items passed
    SIGNOFF PASS hse_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Runs e16-s1, e16-s2 and e16-r1
+------------------------------
+
+Layout e16 is release 1.1's engine: the memories' clocks scheduled for hold,
+hold repair at missed ends only, the scan chains ordered after the tree, and
+6 ps of hold margin after routing (Hold buffers). Run e16-s1, with ``--record``,
+wrote its figures to ``runs/signoff.csv`` and passed every check:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed   (27 of 30, control 20 of 20)
+   figures: ... cell_area_um2=2709.3 ... power_mw=20.697 period_ns=0.909 setup_slack_ns=0.015179 hold_slack_ns=0.003603
+   SIGNOFF PASS hse_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Against e11-s1 the power falls from 20.751 to 20.697 mW. Combinational power
+falls by 0.065 mW with the hold buffers, and clock power rises by 0.008 mW with
+the memories' clock buffers moved up the tree and their delay stages. Cell
+area falls from 2,830.5 to 2,709.3 um2, 121.2 um2, where the hold buffers'
+area fell by 120.3 um2. The drop is 0.074% (0.077%). Its worst setup path is a
+scan input (``scan_in[0]`` into ``u_seq.held[76]``, +15.2 ps at SS) and its
+worst hold path the CDF load data (``cdfl_data`` into ``load_data``, +3.6 ps
+at FF).
+
+An earlier ``make signoff`` of the same layout failed only ``record``, whose
+figures were still e11's (cell area 2,709.3 against 2,830.5 recorded), and was
+stopped there. Run e16-s2 is the engine's step of one
+``make signoff`` from a clean checkout of commit 7042064 beside the locked
+limits, which rebuilt e16 with a routed database identical byte for byte to
+that of e16-s1. It passed every check with the same figures, the figures of
+record among them:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS hse_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Run e16-r1, ``signoff run --release`` in the same checkout, passed with nothing
+open (28 passed, 18 minutes with eight jobs).

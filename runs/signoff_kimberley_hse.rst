@@ -252,3 +252,41 @@ of commit 051dbb6, and t14-r1 the run with the release bars. Both pass:
 
 The deck samples a fifth of the die's windows in each run, which is why the
 strap ends were also read from the DEF (Strap ends).
+
+Runs t19-s1, t19-s2 and t19-r1
+------------------------------
+
+Layout t19 is release 1.1's top, laid out on e16's models, which keep the
+engine's derate (Hold buffers). Run t19-s1, with ``--record``, wrote its
+figures to ``runs/signoff.csv`` and passed every check:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed   (1.4607 % at most 2.5)
+   PASS  mutants      2 of 2 items passed   (28 of 30, control 19 of 20)
+   figures: ... cell_area_um2=4382.1 ... power_mw=89.621 period_ns=0.909 setup_slack_ns=0.059631 hold_slack_ns=0.004505
+   SIGNOFF PASS kimberley_hse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The power falls from 89.862 to 89.621 mW. The four engines count 82.787 mW
+with e16's own figure (83.003 with e11's), and the top's own logic 6.834 mW
+(6.859): combinational power falls by 0.012 mW and clock power by 0.018 mW,
+and leakage rises by 0.008 mW with the 1,158 SLVT cells that repair after the
+tree put into the top (none on t14). Cell area falls from 4,537.4 to
+4,382.1 um2, 155.3 um2, where the hold buffers' area fell by 146.9 um2.
+
+Run t19-s2 is the top's step of one ``make signoff`` from a clean checkout of
+commit 7042064 beside the locked limits, which rebuilt t19 with a routed
+database identical byte for byte to that of t19-s1, and passed with the same
+figures:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS kimberley_hse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Run t19-r1, ``signoff run --release`` in the same checkout, passed with nothing
+open (30 passed, 42 minutes with eight jobs).
