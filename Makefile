@@ -98,14 +98,23 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.sum
 	$$(foreach corner,SS TT FF,$$(call views,$(1),$$(corner),$(3))$$(newline))
 	touch $$@
 
-# ECO on the final database, with sign-off's parasitics where a sign-off run left them. It writes a variant of its
-# own (eco in place of base), and a layout with nothing to repair comes out unchanged.
-$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/final.done flow/scripts/eco.tcl $$(ROUTE_INPUTS.$(1)) $$(ECO_DEPS.$(1))
-	@mkdir -p $(call eco_results,$(1))
+# Timing ECO round on the final database, on its own extraction, in a variant of its own (eco in place of base). A
+# round with nothing to repair takes the base's final files byte for byte; one that changed the layout stops make,
+# since sign-off reads the base. Sign-off's parasitics are not read, because in a rebuild they come from the layout
+# before.
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/final.done flow/scripts/eco.tcl $$(ROUTE_INPUTS.$(1))
+	@rm -rf $(call eco_results,$(1)) && mkdir -p $(call eco_results,$(1))
 	cp $$($(2)_RESULTS)/6_final.sdc $(call eco_results,$(1))/6_1_fill.sdc
 	$$(call layout_flow,$(1),run FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SOURCE=$(CURDIR)/$$($(2)_RESULTS) ECO_PARASITICS=$(CURDIR)/$(BUILD)/signoff/$(1)/parasitics)
-	$$(call layout_flow,$(1),FLOW_VARIANT=eco do-6_report do-gds $$(ECO_FLOW_ARGS.$(1)))
+	  ECO_SOURCE=$(CURDIR)/$$($(2)_RESULTS))
+	@if [ -f $(call eco_results,$(1))/unchanged ]; then \
+	  for file in odb def v spef gds sdc; do cp $$($(2)_RESULTS)/6_final.$$$$file $(call eco_results,$(1))/; done; \
+	else \
+	  $$(call layout_flow,$(1),FLOW_VARIANT=eco do-6_report do-gds); \
+	fi
+	@for file in odb def gds; do cmp -s $$($(2)_RESULTS)/6_final.$$$$file $(call eco_results,$(1))/6_final.$$$$file \
+	  && echo "$(1): ECO round's 6_final.$$$$file equals the base's" \
+	  || { echo "$(1): ECO round's 6_final.$$$$file differs from the base's, which sign-off reads"; exit 1; }; done
 	touch $$@
 
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) views-$(2) eco-$(2)
@@ -136,11 +145,13 @@ endef
 VIEW_NAME.SS := ss
 VIEW_NAME.TT := tt
 VIEW_NAME.FF := ff
+# $(call views,design,corner,constraints[,results folder,views folder])
 define views
-	VIEW_CORNER=$(2) VIEW_DESIGN=$(1) VIEW_DB=$(call results,$(1))/6_final.odb \
-	  VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_SDC=$(3) VIEW_MACRO_LIBS="$(subst CORNER,$(VIEW_NAME.$(2)),$(VIEW_LIBS.$(1)))" \
-	  VIEW_DIR=$(BUILD)/$(1)/views VIEW_DERATE=$(VIEW_DERATE.$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call layout_script,flow/scripts/views.tcl,$(BUILD)/$(1)/logs/views_$(2).log)
+	VIEW_CORNER=$(2) VIEW_DESIGN=$(1) VIEW_DB=$(or $(4),$(call results,$(1)))/6_final.odb \
+	  VIEW_SPEF=$(or $(4),$(call results,$(1)))/6_final.spef VIEW_SDC=$(3) \
+	  VIEW_MACRO_LIBS="$(subst CORNER,$(VIEW_NAME.$(2)),$(VIEW_LIBS.$(1)))" VIEW_DIR=$(or $(5),$(BUILD)/$(1)/views) \
+	  VIEW_DERATE=$(VIEW_DERATE.$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/scripts/views.tcl,$(or $(5),$(BUILD)/$(1)/logs)/views_$(2).log)
 endef
 
 # engine
@@ -150,10 +161,10 @@ VIEW_LIBS.$(ENGINE) = $(foreach m,$(MACROS.$(ENGINE)),$(MACRO_LIB.$(m)))
 VIEW_DERATE.$(ENGINE) := keep
 FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macros.tcl \
   flow/scripts/engine_grid.tcl flow/scripts/engine_pins.tcl flow/scripts/scan_swap.tcl
-PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl
+PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl flow/scripts/spare_flops.tcl flow/scripts/spare_gates.tcl
 CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl \
   flow/scripts/memory_clocks.tcl flow/scripts/scan_order.tcl tools/repair_options.tcl
-ROUTE_INPUTS.$(ENGINE) := flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl tools/repair_options.tcl
+ROUTE_INPUTS.$(ENGINE) := flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl flow/scripts/layout_state.tcl tools/repair_options.tcl
 FINAL_INPUTS.$(ENGINE) := flow/scripts/final_timing.tcl
 $(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE).json))
 
@@ -166,15 +177,14 @@ FLOORPLAN_DEPS.$(TOP) := $(BUILD)/$(ENGINE)/views.done
 FLOORPLAN_INPUTS.$(TOP) := flow/scripts/wire_rc.tcl flow/scripts/top_macros.tcl \
   flow/scripts/top_grid.tcl flow/scripts/top_pins.tcl flow/scripts/scan_swap.tcl \
   $(addprefix $(BUILD)/$(ENGINE)/views/$(ENGINE),.lef _ss.lib _ff.lib)
-PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/strip_join.tcl flow/scripts/edge_registers.tcl flow/scripts/scan_stitch.tcl
+PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/strip_join.tcl flow/scripts/edge_registers.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/spare_flops.tcl flow/scripts/spare_gates.tcl
 CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl flow/scripts/scan_order.tcl \
   tools/repair_options.tcl
-ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl \
+ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl flow/scripts/layout_state.tcl \
   flow/scripts/engine_clocks.tcl tools/repair_options.tcl \
   flow/scripts/edge_registers.tcl $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock
 FINAL_INPUTS.$(TOP) := flow/scripts/final_timing.tcl $(call results,$(ENGINE))/6_final.gds
-ECO_DEPS.$(TOP) := $(BUILD)/$(ENGINE)/eco.done
-ECO_FLOW_ARGS.$(TOP) = ADDITIONAL_GDS=$(CURDIR)/$(call eco_results,$(ENGINE))/6_final.gds
 $(eval $(call level,$(TOP),top,constraints/$(TOP).sdc,$(ENGINE),design.json))
 
 flow: views-engine views-top

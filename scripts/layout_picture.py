@@ -1,13 +1,21 @@
-"""Draws a GDS as a PNG for the README: python3 scripts/layout_picture.py GDS PNG [WIDTH HEIGHT]."""
+"""Draws a GDS as a PNG for the README: python3 scripts/layout_picture.py GDS PNG [WIDTH HEIGHT] [--spares DEF]."""
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-gds_path = sys.argv[1]
-png_path = sys.argv[2]
-width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
-height = int(sys.argv[4]) if len(sys.argv) > 4 else 600
+arguments = sys.argv[1:]
+spares_def = None
+if "--spares" in arguments:
+    index = arguments.index("--spares")
+    spares_def = arguments[index + 1]
+    del arguments[index:index + 2]
+gds_path = arguments[0]
+png_path = arguments[1]
+width = int(arguments[2]) if len(arguments) > 2 else 900
+height = int(arguments[3]) if len(arguments) > 3 else 600
+SPARE_LAYER = (1000, 0)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -19,8 +27,25 @@ top = layout.top_cell()
 view.select_cell(top.cell_index(), cell_view)
 view.max_hier()
 
+# each group of spare cells as a box around its cells, from the placed DEF
+if spares_def:
+    text = open(spares_def).read()
+    scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    groups = {}
+    for group, x, y in re.findall(r"^\s*- (spare_\d+)_\S+ \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M):
+        groups.setdefault(group, []).append((int(x) / scale, int(y) / scale))
+    if not groups:
+        sys.exit(f"{spares_def} places no spare cell")
+    marker = layout.layer(*SPARE_LAYER)
+    for points in groups.values():
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        top.shapes(marker).insert(db.DBox(min(xs) - 1.5, min(ys) - 1.5, max(xs) + 3, max(ys) + 2))
+    print(f"marked {len(groups)} spare groups from {spares_def}")
+
 # M3 to M6 and the die outline only, because M1, M2 and the upper straps hide the floorplan
-colors = {(30, 0): 0x30a030, (40, 0): 0xc08020, (50, 0): 0x8040c0, (60, 0): 0x20a0a0, (235, 0): 0x000000}
+colors = {(30, 0): 0x30a030, (40, 0): 0xc08020, (50, 0): 0x8040c0, (60, 0): 0x20a0a0, (235, 0): 0x000000,
+          SPARE_LAYER: 0xe00000}
 view.clear_layers()
 for info in layout.layer_infos():
     key = (info.layer, info.datatype)
@@ -31,7 +56,8 @@ for info in layout.layer_infos():
     props.fill_color = colors[key]
     props.frame_color = colors[key]
     props.dither_pattern = 1 if key != (235, 0) else 1
-    props.transparent = key == (235, 0)
+    props.transparent = key in ((235, 0), SPARE_LAYER)
+    props.width = 3 if key == SPARE_LAYER else 1
     view.insert_layer(view.end_layers(), props)
 view.zoom_fit()
 view.save_image(png_path, width, height)

@@ -42,6 +42,8 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export GLOBAL_PLACEMENT_ARGS = -routability_inflation_ratio_coef 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/spare_gates.tcl
+export SPARE_PITCH = 25
 export SCAN_CHAINS = clk 0 clk 1 clk 2 clk 3
 
 # clock tree

@@ -46,6 +46,8 @@ export ENGINE_STRIP_HEIGHT = 14
 export ENGINE_EDGE_DEPTH = 3
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/strip_join.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/spare_gates.tcl
+export SPARE_PITCH = 25
 export SCAN_CHAINS = $(foreach bit,0 1 2 3 4,clk $(shell expr 4 \* $(ENGINES) + $(bit))) ring_clk $(shell expr 4 \* $(ENGINES) + 5)
 
 # clock tree
@@ -60,12 +62,15 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
 export BAND_LAYER_ADJUSTMENT = 0.15
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
-export ROUTED_HOLD_MARGIN = 3
+# sign-off read the worst hold of t23 (ring_in_data[7] at FF) 1.4 ps under the flow's session at FF
+export ROUTED_HOLD_MARGIN = 5
 # sign-off's extraction read a long net 0.5% over its 320 ps slew limit where the flow's read it under
 export ROUTED_SLEW_MARGIN = 5
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 4.5
 export ENGINE_CLOCK_FILE = $(ENGINE_VIEWS)/hse_engine_ss.clock
 export ENGINE_CLOCK_GATE_CELLS = $(foreach size,2 3 4 5,$(foreach vt,R L,ICGx$(size)_ASAP7_75t_$(vt)))
 export ENGINE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export ENGINE_CLOCK_TOLERANCE = 8
-export ECO_CLOCK_TOLERANCE = 12
+# The flat check holds every register pair across an engine's pins within 30 ps. The top's facing registers
+# spread up to 15 ps about their mean (t10 at FF), and the step estimates are 3 ps out, so an engine's mean gap
+# may be 12 ps.
+export ENGINE_CLOCK_TOLERANCE = 12

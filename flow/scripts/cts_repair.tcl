@@ -104,7 +104,7 @@ if {[llength $::memory_clock_buffers]} {
 # repair with SLVT, allowed only here
 unset_dont_use $::env(SLVT_CELLS)
 source $::env(REPAIR_OPTIONS_TCL)
-repair_timing_helper {*}$::hold_repair_options
+repair_timing_helper {*}$::hold_repair_options {*}$::tree_repair_options
 
 source [file join [file dirname [info script]] strip_join.tcl]
 detailed_placement

@@ -5,6 +5,7 @@ if {![info exists ::routed_hold_margin]} {
 
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(REPAIR_OPTIONS_TCL)
+source [file join [file dirname [info script]] layout_state.tcl]
 
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
@@ -14,25 +15,16 @@ proc extract_routed {name} {
   read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
 }
 
-# parasitics
-# Sign-off's own extraction is read where it is given, one file a corner. Otherwise the routed layout is extracted
-# here with the platform's rules.
-set spef_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : ""}]
-if {$spef_dir ne "" && [file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-  set spef_files [list $spef_dir/SS.spef $spef_dir/FF.spef]
-  utl::report "Parasitics from $spef_dir"
-} else {
-  extract_routed routed_repair
-  set spef_files [lrepeat 2 $::env(RESULTS_DIR)/routed_repair.spef]
-}
+# parasitics of the routed layout, with the platform's rules
+extract_routed routed_repair
 
 # The constraints come after the parasitics, because port budgets count from the register nearest the mean clock
 # arrival, and sign-off picks that register on extracted wires. The loads that they set need the parasitics again.
 set ::clock_tree_built 1
 source $::env(HSE_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow [lindex $spef_files 0]
-read_spef -corner fast [lindex $spef_files 1]
+read_spef -corner slow $::env(RESULTS_DIR)/routed_repair.spef
+read_spef -corner fast $::env(RESULTS_DIR)/routed_repair.spef
 
 set ::routed_slew_margin [expr {[info exists ::env(ROUTED_SLEW_MARGIN)] ? $::env(ROUTED_SLEW_MARGIN) : 0}]
 
@@ -46,26 +38,6 @@ proc routed_misses {} {
     capacitance %d, fanout %d" $setup $hold $slew_room $capacitance $fanout]
   return [expr {$setup < 0 || $hold < $::routed_hold_margin || $slew_room < $::routed_slew_margin
     || $capacitance + $fanout > 0}]
-}
-
-# what each cell is and where it stands, and the pins of each signal net
-proc layout_state {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return [list $cells $nets]
 }
 
 # Only new and resized cells may move: the others are locked while the new ones are legalized.
@@ -170,12 +142,12 @@ proc make_room {block} {
 # Buffer names carry the round, so that a buffer taken out and one added never share a name.
 for {set round 1} {$unbalanced && $round <= 4} {incr round} {
   set before [layout_state $block]
-  make_room $block
   global_route -start_incremental
   if {![balance_engine_clocks $block $table $gaps $round]} {
     global_route -end_incremental
     break
   }
+  make_room $block
   legalize_changed $block [lindex $before 0]
   reroute_changed $block $before
   extract_routed routed_balanced
@@ -195,7 +167,6 @@ for {set round 1} {$unbalanced && $round <= 4} {incr round} {
 # The nets routed again after a repair read up to 2 ps apart from the estimate that chose it, so each round is
 # judged on a fresh extraction.
 for {set round 1} {$misses && $round <= 3} {incr round} {
-  make_room $block
   set before [layout_state $block]
   global_route -start_incremental
   repair_design -slew_margin $::routed_slew_margin
@@ -206,6 +177,13 @@ for {set round 1} {$misses && $round <= 3} {incr round} {
   if {[worst_slack -min] < $::routed_hold_margin} {
     repair_timing -hold -hold_margin $::routed_hold_margin {*}$::hold_repair_options {*}$::routed_repair_options
   }
+  # a round that changed nothing leaves the fillers and wires alone
+  if {[layout_state $block] eq $before} {
+    global_route -end_incremental
+    utl::report "Routed repair round $round changed nothing"
+    break
+  }
+  make_room $block
   legalize_changed $block [lindex $before 0]
   reroute_changed $block $before
   extract_routed routed_repair_$round

@@ -56,7 +56,7 @@ proc scan_source {iterm} {
     if {[is_scan_flop $inst]} {
       return $inst
     }
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       return NULL
     }
     set net [[$inst findITerm A] getNet]
@@ -438,7 +438,7 @@ proc drop_unloaded {net} {
       return
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       return
     }
     set input [[$inst findITerm A] getNet]

@@ -2,6 +2,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# the spare flops are stitched by location like any other flop
+source [file join [file dirname [info script]] spare_flops.tcl]
+
 proc is_scan_flop {inst} {
   return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
 }
