@@ -13,7 +13,7 @@ last_def = $(firstword $(wildcard $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.
 include tools/equivalence.mk
 
 CI_STEPS := model sram $(if $(wildcard tests/run_datapath.sh),datapath) floorplan-cases \
-  bench-engine bench-top flow flow-results layout-engine layout-top early-engine early-top equivalence floorplan
+  bench-engine bench-top flow flow-results revision1 layout-engine layout-top early-engine early-top equivalence floorplan
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -61,6 +61,10 @@ ci-flow:
 ci-flow-results:
 	python3 scripts/check_flow.py --pending signoff/pending --level hse_engine=$(BUILD)/hse_engine \
 	  --level kimberley_hse=$(BUILD)/kimberley_hse
+
+# revision 1 of the top on the base database, and its timing against the base
+ci-revision1:
+	$(MAKE) --no-print-directory revision1 revision1-timing
 
 # legal placement, macros and supply connections of each final layout
 ci-layout-engine:

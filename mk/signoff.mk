@@ -1,20 +1,26 @@
 SIGNOFF_JOBS ?= 8
+# arguments for each sign-off run; a release is made with SIGNOFF_ARGS=--release, which applies the release bars
+SIGNOFF_ARGS ?=
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: signoff handoff
 
-# every level from its sources to GDS, the ECO round, the sign-off command on
-# each level, then the project's own checks; each step runs whatever failed before
+# every level from its sources to GDS, the timing ECO round, revision 1 of the top, the sign-off command on each
+# level and revision, then the project's own checks; each step runs whatever failed before
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory flow eco || failed=1; \
-	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_JOBS) || failed=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) --no-print-directory flow eco revision1 revision1-timing || failed=1; \
+	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/$(REVISION1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 
-# the views that chip integration takes, from the final routed database of each level
+# The views that chip integration takes: the engine's final routed database, and revision 1 of the top, the
+# ECO on the top's base.
 HANDOFF_LEVELS := $(TOP) $(ENGINE)
+handoff_results = $(if $(filter $(TOP),$(1)),$(REVISION1_RESULTS),$(call results,$(1)))
+handoff_views = $(if $(filter $(TOP),$(1)),$(REVISION1_VIEWS),$(BUILD)/$(1)/views)
 HANDOFF_MEMORY := fakeram_256x64
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
 handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -34,31 +40,31 @@ HANDOFF_SUPPLY_LAYER.$(TOP) := M9
 handoff_check = $(2) || { failed=1; grep -q "^FAIL" $(HANDOFF)/logs/read_$(1).log 2> /dev/null \
   || echo "FAIL $(1): stopped, see logs/read_$(1).log" >> $(HANDOFF)/logs/read_$(1).log; };
 
-handoff: flow
+handoff: flow revision1-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 
 # layouts, abstracts, timing models and parasitics as the flow wrote them
-	$(foreach level,$(HANDOFF_LEVELS),cp $(call results,$(level))/6_final.gds $(HANDOFF)/$(level).gds$(newline))
-	$(foreach level,$(HANDOFF_LEVELS),cp $(call results,$(level))/6_final.spef $(HANDOFF)/$(level).spef$(newline))
-	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/$(level)/views/$(level).lef \
-	  $(foreach corner,ss tt ff,$(BUILD)/$(level)/views/$(level)_$(corner).lib) $(HANDOFF)/$(newline))
+	$(foreach level,$(HANDOFF_LEVELS),cp $(call handoff_results,$(level))/6_final.gds $(HANDOFF)/$(level).gds$(newline))
+	$(foreach level,$(HANDOFF_LEVELS),cp $(call handoff_results,$(level))/6_final.spef $(HANDOFF)/$(level).spef$(newline))
+	$(foreach level,$(HANDOFF_LEVELS),cp $(call handoff_views,$(level))/$(level).lef \
+	  $(foreach corner,ss tt ff,$(call handoff_views,$(level))/$(level)_$(corner).lib) $(HANDOFF)/$(newline))
 
 # netlists with and without the physical-only cells
-	$(foreach level,$(HANDOFF_LEVELS),HANDOFF_DESIGN=$(level) HANDOFF_DB=$(call results,$(level))/6_final.odb \
+	$(foreach level,$(HANDOFF_LEVELS),HANDOFF_DESIGN=$(level) HANDOFF_DB=$(call handoff_results,$(level))/6_final.odb \
 	  HANDOFF_OUT=$(HANDOFF) HANDOFF_PHYSICAL_LIST=$(HANDOFF)/logs/$(level)_physical_only.tsv \
 	  $(call layout_script,scripts/handoff/netlists.tcl,$(HANDOFF)/logs/netlists_$(level).log)$(newline))
 
 # constraints of each mode, as the timer reads the project's on the final layout
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,HANDOFF_DESIGN=$(level) HANDOFF_MODE=$(mode) \
 	  HANDOFF_SDC=constraints/$(level).sdc HANDOFF_LIBS="$(call handoff_libs,SS) $(call handoff_macro_libs,$(level),SS)" \
-	  HANDOFF_DB=$(call results,$(level))/6_final.odb HANDOFF_SPEF=$(call results,$(level))/6_final.spef \
+	  HANDOFF_DB=$(call handoff_results,$(level))/6_final.odb HANDOFF_SPEF=$(call handoff_results,$(level))/6_final.spef \
 	  HANDOFF_OUT=$(HANDOFF)/$(level)_$(mode).sdc \
 	  $(call layout_script,scripts/handoff/mode_sdc.tcl,$(HANDOFF)/logs/sdc_$(level)_$(mode).log)$(newline)))
 
 # port constraints for runs on the models, with the clock arrival at the reference register of each level, corner and mode
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,SS FF,HANDOFF_MODE=$(mode) \
 	  HANDOFF_CORNER=$(corner) HANDOFF_LIBS="$(call handoff_libs,$(corner)) $(call handoff_macro_libs,$(level),$(corner))" \
-	  HANDOFF_DB=$(call results,$(level))/6_final.odb HANDOFF_SPEF=$(call results,$(level))/6_final.spef \
+	  HANDOFF_DB=$(call handoff_results,$(level))/6_final.odb HANDOFF_SPEF=$(call handoff_results,$(level))/6_final.spef \
 	  HANDOFF_SDC=constraints/$(level).sdc HANDOFF_OUT=$(HANDOFF)/logs/ports_$(level)_$(mode)_$(corner) \
 	  $(call layout_script,scripts/handoff/block_ports.tcl,$(HANDOFF)/logs/ports_$(level)_$(mode)_$(corner).log)$(newline))))
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,python3 scripts/handoff/port_sdc.py \
@@ -69,17 +75,18 @@ handoff: flow
 # read-back of every view, the pin order and the memory map against the documents
 	@failed=0; \
 	$(call handoff_check,gds,$(HANDOFF_PYTHON) scripts/handoff/read_gds.py \
-	  --layout $(TOP) $(HANDOFF)/$(TOP).gds $(call results,$(TOP))/6_final.def $(call results,$(ENGINE))/6_final.def \
+	  --layout $(TOP) $(HANDOFF)/$(TOP).gds $(call handoff_results,$(TOP))/6_final.def $(call results,$(ENGINE))/6_final.def \
+  --layout $(TOP)@base $(call results,$(TOP))/6_final.gds $(call results,$(TOP))/6_final.def $(call results,$(ENGINE))/6_final.def \
 	  --layout $(ENGINE) $(HANDOFF)/$(ENGINE).gds $(call results,$(ENGINE))/6_final.def \
 	  --no-layout $(HANDOFF_MEMORY) --same $(ENGINE) > $(HANDOFF)/logs/read_gds.log 2>&1) \
 	$(call handoff_check,abstracts,python3 scripts/handoff/check_views.py --folder $(HANDOFF) \
-	  $(foreach level,$(HANDOFF_LEVELS),--block $(level) $(call results,$(level))/6_final.def $(HANDOFF_SUPPLY_LAYER.$(level))) \
+	  $(foreach level,$(HANDOFF_LEVELS),--block $(level) $(call handoff_results,$(level))/6_final.def $(HANDOFF_SUPPLY_LAYER.$(level))) \
 	  > $(HANDOFF)/logs/read_abstracts.log 2>&1) \
 	$(foreach corner,ss tt ff,$(call handoff_check,views_$(corner),HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(corner) \
 	  HANDOFF_BLOCKS="$(ENGINE) $(TOP)" HANDOFF_KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
 	  $(call layout_script,scripts/handoff/read_views.tcl,$(HANDOFF)/logs/read_views_$(corner).log))) \
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,physical_$(level),HANDOFF_DESIGN=$(level) \
-	  HANDOFF_NETLIST=$(HANDOFF)/$(level)_physical.v HANDOFF_DEF=$(call results,$(level))/6_final.def \
+	  HANDOFF_NETLIST=$(HANDOFF)/$(level)_physical.v HANDOFF_DEF=$(call handoff_results,$(level))/6_final.def \
 	  HANDOFF_LEFS="$(HANDOFF_KIT_LEFS) $(HANDOFF_MACRO_LEFS.$(level))" \
 	  $(call layout_script,scripts/handoff/read_physical.tcl,$(HANDOFF)/logs/read_physical_$(level).log))) \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(call handoff_check,timing_$(level)_$(mode),\
@@ -89,7 +96,7 @@ handoff: flow
 	  $(call layout_script,scripts/handoff/read_timing.tcl,$(HANDOFF)/logs/read_timing_$(level)_$(mode).log)))) \
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,model_timing_$(level),$(MAKE) --no-print-directory \
 	  handoff-model-timing-$(level) > $(HANDOFF)/logs/read_model_timing_$(level).log 2>&1)) \
-	$(call handoff_check,pin_order,python3 scripts/handoff/pin_order.py --def-file $(call results,$(TOP))/6_final.def \
+	$(call handoff_check,pin_order,python3 scripts/handoff/pin_order.py --def-file $(call handoff_results,$(TOP))/6_final.def \
 	  --csv $(HANDOFF)/$(TOP)_pin_order.csv --doc doc/integration.rst > $(HANDOFF)/logs/read_pin_order.log 2>&1) \
 	$(call handoff_check,memories,python3 scripts/handoff/memories.py --engine-netlist $(HANDOFF)/$(ENGINE).v \
 	  --top-netlist $(HANDOFF)/$(TOP).v --top $(TOP) --csv $(HANDOFF)/$(TOP)_memories.csv --doc doc/memory_map.rst \
@@ -97,7 +104,7 @@ handoff: flow
 	grep -h "^\(PASS\|FAIL\|note:\)" $(HANDOFF)/logs/read_*.log > $(HANDOFF)/read_back.txt; \
 	python3 scripts/handoff/listing.py --folder $(HANDOFF) --levels $(TOP) $(ENGINE) --memory $(HANDOFF_MEMORY) \
 	  --physical $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/logs/$(level)_physical_only.tsv) \
-	  --source "$(BUILD)/LEVEL/results/asap7/LEVEL/base" || failed=1; \
+	  --source "$(BUILD)/LEVEL/results/asap7/LEVEL/base (the engine) and revision1 (the top)" || failed=1; \
 	cat $(HANDOFF)/read_back.txt; \
 	echo "$$(grep -c "^PASS" $(HANDOFF)/read_back.txt) passed, $$(grep -c "^FAIL" $(HANDOFF)/read_back.txt) failed"; \
 	exit $$failed

@@ -53,7 +53,7 @@ def signature(layout, cell):
     return shapes, children, cell.dbbox()
 
 
-def check_layout(name, layout, gds, defs, no_layout):
+def check_layout(name, layout, gds, defs, no_layout, label=None):
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [name]:
         raise GdsError(f"{gds} has top cells {tops}, expected {name} alone")
@@ -94,7 +94,7 @@ def check_layout(name, layout, gds, defs, no_layout):
     if not outline.contains(box.p1) or not outline.contains(box.p2):
         raise GdsError(f"{name} extends to {box}, beyond its die area {outline}")
 
-    print(f"PASS gds_{name}: {len(needed) - len(without)} cells with a layout, "
+    print(f"PASS gds_{label or name}: {len(needed) - len(without)} cells with a layout, "
           f"{sum(needed.values())} placements, box {box.width():.3f} x {box.height():.3f} um")
     for item in without:
         print(f"note: {item} {gds.name}")
@@ -103,7 +103,7 @@ def check_layout(name, layout, gds, defs, no_layout):
 def main():
     parser = argparse.ArgumentParser(description="read a block's GDS back and find the cells that its DEFs place")
     parser.add_argument("--layout", nargs="+", action="append", required=True, metavar=("NAME GDS", "DEF"),
-                        help="cell name, GDS, and the DEFs whose cells the GDS must hold")
+                        help="cell name (NAME@LABEL for a second layout of a cell), GDS, and the DEFs whose cells the GDS must hold")
     parser.add_argument("--no-layout", nargs="*", default=[], help="masters that the kit gives no layout")
     parser.add_argument("--same", nargs="*", default=[], help="cells that must be alike in every GDS that holds them")
     args = parser.parse_args()
@@ -113,12 +113,14 @@ def main():
     for item in args.layout:
         if len(item) < 3:
             parser.error("--layout takes a name, a GDS and at least one DEF")
-        name, gds, *defs = item
+        # NAME@LABEL tells apart two layouts of one cell, such as two revisions
+        label, gds, *defs = item
+        name = label.split("@")[0]
         try:
-            layouts[name] = read_layout(Path(gds))
-            check_layout(name, layouts[name], Path(gds), [Path(path) for path in defs], set(args.no_layout))
+            layouts[label] = read_layout(Path(gds))
+            check_layout(name, layouts[label], Path(gds), [Path(path) for path in defs], set(args.no_layout), label)
         except GdsError as error:
-            print(f"FAIL gds_{name}: {error}")
+            print(f"FAIL gds_{label}: {error}")
             failed += 1
 
     # a merged copy must be the block's own layout
