@@ -89,91 +89,43 @@ any.
 .. list-table:: Latest figures
    :header-rows: 1
 
-   * - level
-     - chains
-     - flops a chain
-     - bits compared a chain
-     - result
-   * - ``hse_engine``
-     - 4
-     - 957
-     - 1,021
-     - pass
-   * - ``kimberley_hse``, through the engines
-     - 16
-     - 957
-     - 2,083
-     - pass
-   * - ``kimberley_hse``, ``clk``
-     - 5
-     - 1,487, 1,488, 1,487, 1,488, 1,488
-     - 1,552 or 1,553
-     - pass
-   * - ``kimberley_hse``, ``ring_clk``
-     - 1
-     - 147
-     - 2,893
-     - pass
-
-Flat timing
------------
-
-One session of the layout tool reads both final netlists, the top's parasitics,
-and the engine's parasitics once for each copy (``read_spef -path``). It then
-reads the top's constraints in the session's mode, with the clock tree taken as
-built and every clock propagated. The engine's constraints derate the memory's
-typical-only view by 10%, and the top's constraints do not name the memories,
-so the session applies that derate as well. There is a session for each of
-``func`` and ``shift`` at SS and at FF, with the corner's libraries of all three
-threshold voltages and the memory's typical view. ASAP7 has one set of
-extraction rules, so both corners take the same parasitics.
-
-Each session writes the ten worst setup and hold paths of every path group with
-their clock paths expanded (``setup.rpt``, ``hold.rpt``). It then pairs the
-registers across every port of every engine copy except its clock. The top's
-registers in the port's fan-in or fan-out are paired with the engine's
-registers on the other side, and the rising-edge clock arrival of each,
-midway between early and late, is compared. Every pair is listed in
-``boundary.tsv``. The limit of 30 ps is that of Specification, Timing.
-
-.. list-table:: Latest figures
-   :header-rows: 1
-
    * - session
      - worst setup (ps)
      - worst hold (ps)
      - worst pair skew (ps)
      - pairs over 30 ps
    * - ``func``, SS
-     - +14.6
-     - +16.2
-     - 23.5
+     - -0.6
+     - +22.8
+     - 23.8
      - 0 of 3,036
    * - ``func``, FF
-     - +205.1
-     - +4.4
-     - 18.8
+     - +212.0
+     - +5.1
+     - 22.3
      - 0 of 3,036
    * - ``shift``, SS
-     - +721.5
-     - +16.2
-     - 23.5
+     - +722.1
+     - +22.8
+     - 23.8
      - 0 of 3,036
    * - ``shift``, FF
-     - +821.6
-     - +4.4
-     - 18.8
+     - +821.7
+     - +5.1
+     - 22.3
      - 0 of 3,036
 
-The figures on this page are those of the own checks of one ``make signoff``
-from a clean checkout of commit 7042064, on e16 with t19. All 22,922
-registers, the 24 memories among them, are clocked in every session. The worst
-setup path runs from a CDF bank's read data (``u_cdf.g_bank[2]``) to a register
-of ``cod_fl3`` in engine 0. The worst hold path is a scan link from the CDF port
-manager's write skid register to its write data register. The worst pair is
-engine 3's ``load_data[20]`` against the CDF port manager's edge register that
-feeds it, 23.5 ps apart at SS, since the engines' flops are clocked 3 to 18 ps
-after the top's at FF.
+The figures on this page are those of ``make own-checks`` on e19 with t24,
+release 1.2's layouts. All 22,976 registers, the 24 memories among them, are
+clocked in every session. The worst setup path runs from a CDF bank's read data
+(``u_cdf.g_bank[2]``) to a register of ``cod_fl3`` in engine 0, as on release
+1.1's layouts, but reads -0.6 ps where the engine's own session on the same
+parasitics reads +15.2 ps. The two sessions see the same pins, slews, loads and
+clock arrivals, and differ in the delay of two full adders' A to CON arcs (7.0
+and 8.7 ps). That is listed in ``signoff/pending`` and its cause is not traced.
+The worst hold path is a scan link in the CDF port manager. The worst pair is
+engine 1's ``rec_data[150]`` against the distribution register that feeds it,
+23.8 ps apart at SS.
 
 Clock trees
 -----------
@@ -384,8 +336,9 @@ it must produce. The base cases of the scan and flat checks pass.
      - a recording that must pass
 
 All 28 cases gave their expected verdict in the latest run (``make own-checks``
-in the ``make signoff`` from a clean checkout of commit 051dbb6).
+on e19 with t24).
 
-The IR figures on this page come from layout e11 with t14. The other figures
-come from the flow run that first built the engine with its 158-bit record
-port.
+The flat timing figures on this page come from e19 with t24. The IR figures in
+the table of IR drop come from layout e11 with t14; on e19 with t24 the own check
+reads 0.120% in the engine and 0.628% at the top. The other figures come from
+the flow run that first built the engine with its 158-bit record port.

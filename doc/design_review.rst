@@ -184,6 +184,74 @@ low where it touches only how the files read.
      - The engine's models are written as the top's are, and ``make handoff`` checks them against the routed engine at 100 port groups, with a copy whose record inputs' budget is 50 ps longer that must fail. The top was laid out again on them. Flat timing across both levels stays the figure of record at the boundary.
      - The hand-off read-back (``model_timing_hse_engine`` and its control), and the run record Timing models at the chip.
 
+   * - V12
+     - The first global route of e16 ended 2 tracks over the reserve between the CDF banks, where e11 ended at 0, and t19 ended 10 over beside engine 1's register strip, where t14 ended at 3. The flow's own rule is no overflow before detailed routing.
+     - medium
+     - Causes read from the congestion maps and the nets on the edges. In the engine, the columns that hold a pair of M5 straps keep one or two M5 tracks where the channel's vertical demand peaks at 72 to 79%. At the top, the strip registers' own load multiplexers and inverters stand on the rows just above the strips' fence, where the band's buses run. Neither was cured: changes of the reserve scattered between 0 and 3 tracks, the logic taken into the strips gave 28 tracks, and strips of 16 um gave 5 at a cost of 50 ps of setup. Both rows stay in the pending list with the figures of each layout.
+     - The first global route of every layout in the runs table, and the run record Overflow and engine clock balance.
+   * - V13
+     - Engine 3's port registers were clocked 16.3 ps after the top's facing registers, against the flow's balancing tolerance of 8 ps, and no balancing step closed it.
+     - medium
+     - Cause: engine 3's clock gate hangs on a second-level tree buffer that also drives register subtrees, 48 um away, and is the tree's farthest sink (123 um from the root), so it is 11 ps later than engine 2 on the same buffer, and no step moves a gate by less than a whole level (45 ps). A branch of its own from the tree's entry closed it to 6.3 ps but took the top's sign-off hold from +4.5 to +2.3 ps, so it was not kept. The tolerance is 12 ps, from the flat check's 30 ps less the facing registers' spread of up to 15 ps and 3 ps of estimate error.
+     - The flow's engine clock record in the route log of every top layout, and the flat check (own checks).
+   * - V14
+     - The top's timing-ECO round repaired nothing but took the fillers out and put them back, so its database differed from the base that sign-off read.
+     - medium
+     - Fillers come out only after a step or repair has been made, a round that changed nothing writes no database, and make then copies the base's final files and fails if the round's output differs from them byte for byte. The round no longer reads sign-off's parasitics, which in a rebuild belong to the layout before.
+     - ``make eco``: odb, DEF and GDS equal to the base's at both levels.
+   * - V15
+     - The engine model check's tighter limit, 11 ps, was set from the largest difference seen, 10.5 ps at ``cdfl_data`` setup, whose cause is not traced.
+     - low
+     - Not traced. On e19 the model check's largest differences are 3.7 ps looser (``cdfl_valid`` hold at FF) and 6.4 ps tighter (``cdfl_valid`` setup at SS), and the 10.5 ps at ``cdfl_data`` setup of e16 is not seen. The difference stays listed as untraced, and the limits stand.
+     - The hand-off read-back (``model_timing_hse_engine``) on the release's engine.
+   * - V16
+     - Neither level held a spare cell, so a functional change after tape-out needed new base layers.
+     - high
+     - Spare groups at both levels, and revision 1 of the top made in metal alone (Specification, Spare cells and Revision 1).
+     - The sign-off run of ``kimberley_hse_eco1`` with its ``[frozen]`` table, and the run records Spare cells and Revision 1 as a metal-only ECO.
+
+Review of the ECO plan
+----------------------
+
+The plan for spare cells and the first metal-only ECO was read against the
+requirements, the released design and the sign-off command's rules before the
+work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The ECO's configuration was to include the top's locked limits, but the lock check requires a configuration to include the locked limits file of its own name, and including both defines every key twice.
+     - high
+     - ``signoff/kimberley_hse_eco1.toml`` includes only ``signoff/kimberley_hse_eco1.limits.toml``, a copy of the top's limits, with the coverage exclusions.
+     - The ECO's lock check.
+   * - E2
+     - The base testbench reports ``load 0 uses ID 8, which is no engine`` on the first burst of every load of revision 1 and expects 0 at 0x07. It already has twelve runs, the most allowed, and a patch that only deleted these checks would let mutants of the new constants survive.
+     - high
+     - The bench patch indexes engines by ``cdf_arid[2:0]``, checks the ID on every burst of every load and save, and reads 0x0001 at 0x07 after each reset and around a write (``eco/README.rst``). The ECO's allow reasons are restated for IDs 8 to 15. Three mutants of the new constants are planted as faults in the ECO's configuration.
+     - The patched bench on the patched RTL, its netlists and the ECO's layout (the ECO's ``bench``, ``gatesim``, ``mutants`` and ``faults``), and its failure on the base RTL.
+   * - E3
+     - The top's sign-off hold is a few ps at FF, and a reroute can move slack by several ps; the flow's ECO round would then insert hold buffers and take fillers out, either of which breaks a metal-only change.
+     - high
+     - The ECO routes only the nets whose pins it changes, removes no filler and runs no repair, and its report checks every cell and fill against the base. Hold at FF and the engines' clock gaps are compared with the base before sign-off. Each spare group holds a delay cell.
+     - ``make revision1-timing``, and the ECO's ``frozen`` and ``slack`` checks.
+   * - E4
+     - At the top the engine is one block instance, so the frozen comparison passes whatever the engine's GDS holds, and the top's ECO rule merged the engine's ECO-round GDS while the top's sign-off read the engine's base GDS.
+     - medium
+     - Revision 1 merges the engine GDS that revision 0's sign-off reads, and the ECO's ``[[macro]] hse_engine`` names that file. The timing-ECO round of the top merges it too.
+     - The hand-off read-back, which compares the engine cell in the base and revision-1 GDS with the engine's own (``same_hse_engine``).
+   * - E5
+     - A spare flop created after scan insertion is a plain or unstitched flop, which fails the floorplan check, and a free clock pin never becomes a tree sink.
+     - high
+     - Each group's spare is a scan flop created before stitching, on the root ``clk`` net, with its data input tied low and its scan enable on ``scan_en``, stitched into a chain.
+     - The floorplan check's chains (engine 4 of 959, top 1,492 x 4 and 1,493) and the scan shift simulation through every chain.
+
 Release 1.1 targets
 -------------------
 
@@ -224,3 +292,69 @@ repair spent, each with the run that meets it or the reason it is missed.
    * - input port hold buffers taken off at their cause
      - 391 an engine and 1,111 at the top, the largest class
      - missed: two schedules of the port registers' clocks moved the shortfall onto the registers' own fanout (run record Hold buffers)
+
+Release 1.2 targets
+-------------------
+
+The targets of release 1.2, which designs spare cells into both levels and
+makes the first functional change as a metal-only ECO, each with the run that
+meets it or the reason it is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - result on e19 with t24 and revision 1
+     - run, or reason
+   * - spare groups at both levels, content and pitch derived, with groups, cells, area, chain lengths and distance stated
+     - engine 8 groups and top 22 of 14 cells (1.487 um2), 11.9 and 32.7 um2; chains 4 x 959 and 1,492 x 4, 1,493, 147; every cell within 28.4 and 26.5 um of a complete group
+     - run record Spare cells, ``scripts/spare_distance.py``
+   * - SIGNOFF PASS at both levels with the lock check and with the release bars
+     - PASS at both levels and at revision 1, lock check and release bars included
+     - e19-s1; e19-r2, t24-r2, r1-r2
+   * - flat timing at or above zero, boundary skew at most 30 ps
+     - setup -0.6 ps inside engine 0, listed in the pending list; hold +5.1 ps; skew 23.8 ps
+     - own checks
+   * - sign-off hold at least +3 ps at SS and FF
+     - engine +5.7, top +3.8, revision 1 +3.8 (t23 read +2.7 at the top, and the routed margin went from 3 to 5 ps)
+     - e19-s1, t24-s1, r1-s1
+   * - the flow's final hold within 2 ps of sign-off's
+     - engine 0.6 apart (+6.3 against +5.7), top 1.4 apart (+5.2 against +3.8)
+     - ``final_timing_FF.rpt``, e19-s1, t24-s1
+   * - hold buffers at most 5,200 flat and 450 um2, none on memory pins
+     - 3,812 (402 x 4 + 2,204), 324.6 um2, none on a memory pin
+     - ``make hold-report``
+   * - outline, M1 to M7, IR, DRC and LVS, 22 chains, throughput 1,999, mutants, coverage, both model checks
+     - as in the README's table; model checks engine within +3.7 and 6.4 ps, top within +3.7 and 6.0 ps, each control failing as it must
+     - the sign-off runs, own checks and ``make handoff``
+   * - ``power_mw`` and ``cell_area_um2`` change only by the spares
+     - engine 20.697 to 20.862 mW (+0.009 spare cells, +0.146 clock tree) and 2,709.3 to 2,727.3 um2 (+11.9 spares, +6.8 clock tree); top 89.621 to 90.452 mW (+0.66 the engines, +0.029 spares, +0.125 clock tree, +0.029 hold buffers) and 4,382.1 to 4,469.4 um2 (+32.7 spares, +12.1 clock tree, +62.2 hold buffers, -19.8 logic)
+     - partly missed: the tree builder made 46 more buffers in the engine for its 8 spare flops and 32 more at the top for 22, and the top's input ports took 768 more hold buffers with the engine's new models (run record Spare cells)
+   * - utilization at freeze with and without the spares, 62 +- 1 without
+     - 61.5% with, 61.35% without
+     - floorplan check in CI
+   * - V12: the first global route's overflow cured at each level
+     - engine 8 tracks (2 on e16), top 13 (10 on t19)
+     - missed: the causes are found, and no attempt at them was kept (three at the top, the reserve and the placer in the engine); run record Overflow and engine clock balance; both rows stay pending
+   * - V13: each engine within the balancing tolerance, or the tolerance from a stated reason
+     - gaps 2.3, 9.5, 3.2 and 1.7 ps within 12 ps, set from the flat check's 30 ps; engine 3's 16.3 ps on t19 traced to its place on the tree
+     - the route log of t24, and the run record Overflow and engine clock balance
+   * - V14: a timing-ECO round that repairs nothing leaves its database as it was
+     - the round's odb, DEF and GDS equal the base's at both levels
+     - ``make eco``
+   * - revision 1 as a metal-only ECO with its own sign-off
+     - 23 pins reconnected on spare and tie cells, 18 nets routed again, 0 cells added, removed, moved or resized; SIGNOFF PASS with its ``[frozen]`` table and the release bars
+     - run record Revision 1 as a metal-only ECO, r1-s1, r1-r2
+   * - the ECO netlist proved equal to the patched RTL
+     - EQUIVALENT
+     - ``make equivalence-revision1``, in CI
+   * - hand-off views written from the ECO database, with the model checks
+     - 44 of 44 read back, the top's views from revision 1; the engine cell alike in the base and revision-1 GDS and the engine's own
+     - ``make handoff``
+   * - one ``make signoff`` from a clean checkout of the release
+     - not run as one command; its parts were: the flow, ECO round and revision 1 rebuilt byte for byte in a clean checkout, the three configurations there with the release bars, the own checks in the working checkout
+     - missed for time; e19-r2, t24-r2, r1-r2 and the own checks stand in
+   * - CI with the ECO stage and its equivalence check
+     - 15 of 15 on clean clones of 7d9f0d5 and fa3832c, empty home folder, about 32 minutes
+     - ``.ci/run``

@@ -159,7 +159,10 @@ CDF port
 A load reads 256 rows (8 KB) from ``load_addr`` as 32 bursts of 16 beats of 16
 bytes (INCR, ``arsize`` 4); beat ``2r`` is bits 127:0 of row ``r`` and beat
 ``2r+1`` bits 255:128. A save writes the same layout to ``save_addr`` with every
-strobe set. IDs are the engine's number. Loads are served one at a time and
+strobe set. From revision 1, ``arid`` and ``awid`` are 8 plus the engine's
+number, because the chip's CDF fabric port is shared with another manager,
+which owns IDs 0 to 7; on the base layout (revision 0) they are the engine's
+number. ``rid`` and ``bid`` are not read. Loads are served one at a time and
 saves one at a time, and a load and a save may run at once. At most four read
 bursts and four write bursts are outstanding. An error response is counted and
 otherwise ignored; the data is used as it arrives.
@@ -259,6 +262,11 @@ passes on. Other headers are passed on with ``hops`` decremented when not 0.
      - read
      - 0
      - bits 31:16 of the last status word read
+   * - 0x07
+     - ``REVISION``
+     - read
+     - 0x0001
+     - layout revision, from revision 1; writes are ignored. Revision 0, the base layout, leaves 0x07 unimplemented, so it reads 0
 
 Other addresses read 0 and ignore writes. A command or status read written while
 one is in progress is dropped; software polls ``STATE`` first. A commit, snapshot

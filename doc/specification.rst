@@ -616,6 +616,74 @@ a chain may invert, and the shift simulation allows for it. Every clock gate
 passes the clock while ``scan_en`` is 1, so every flop shifts. A chain of 850
 flops loads in 8.5 us at 100 MHz.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late functional change can be made in
+metal alone. They stand in groups on a 25 um pitch over each level's
+standard-cell area: 8 in the engine (five along the channel, three across the
+north strip) and 22 at the top (two lines of 11 in the north band, the lower
+one on the upper edge of the engines' register strips). No group stands in a
+register strip or a hold-buffer channel.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+   * - ``aoi22``, ``oai22``, ``xor2``
+     - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+   * - ``buf``, ``delay``
+     - ``BUFx2``, ``HB1xp67``
+     - 1 each
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+
+Instances are named ``spare_NN_KIND`` (``spare_NN_KIND_N`` where a group has two),
+with groups numbered west to east and south to north. A group is 1.487 um2, so
+the spares take 11.9 um2 of an engine and 32.7 um2 of the top. Every gate input
+is tied to its group's tie-low and every gate output is open, and the gates are
+dont_touch. The flop is a scan flop on the level's root ``clk`` net, so the
+clock tree takes it as a sink. Its data input is tied low and its scan enable is
+on ``scan_en``, and it is stitched into a chain like any other flop. An ECO that
+uses it rewires its data input and adds loads to its output, so the chain stays
+whole.
+
+The content follows from the two kinds of change that the spares must carry.
+The first change, revision 1 below, needs an eight-bit address compare ORed
+into one register input and two ports driven high. Built from spare gates alone,
+with no term of the base logic reused, that is five NAND2, four NOR2, one
+inverter and one OAI22, which two groups hold. A typical late fix (a qualified
+enable or a corrected compare) takes a register, an AOI or OAI, an XOR and an
+inverter or two, which one group holds, with a buffer for a long net and a
+delay cell for the hold that a reroute can cost. The pitch keeps every standard
+cell within about 28 um of a complete group, so a fix adds at most about 60 um
+of wire.
+
+Revision 1
+----------
+
+Revision 1 of the top is a metal-only ECO on the base layout (revision 0). It
+sets ``cdf_arid`` and ``cdf_awid`` to 8 plus the engine number, because the
+chip's CDF fabric port is shared with another manager, which owns IDs 0 to 7,
+and adds the read-only ``REVISION`` register at ring address 0x07, which reads
+0x0001 (Interface, Configuration ring). ``rtl/`` stays as frozen, so that the
+flow rebuilds the base. The RTL and testbench changes are the patches in
+``eco/``, which make applies to copies, and the ECO is a script on the top's
+routed base database that reconnects tie cells and spare gates and routes only
+the nets that it changes. It adds, removes, moves and resizes no cell, fill
+included, and runs no repair. The engine is not changed: revision 1 merges the
+same engine GDS as revision 0.
+
 Verification
 ------------
 

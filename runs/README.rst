@@ -364,6 +364,86 @@ estimate.
      - 0
      - 4,379
      - Hold buffers
+   * - t20
+     - ``kimberley_hse``
+     - views
+     - +53.0
+     - 0
+     - +3.3
+     - 10
+     - 0
+     - 4,379
+     - Overflow and engine clock balance
+   * - e17
+     - ``hse_engine``
+     - views
+     - +13.7
+     - 0
+     - +6.4
+     - 1
+     - 0
+     - not recorded
+     - Spare cells
+   * - t21
+     - ``kimberley_hse``
+     - views
+     - +51.4
+     - 0
+     - +3.2
+     - 7
+     - 0
+     - not recorded
+     - Spare cells
+   * - e18
+     - ``hse_engine``
+     - views
+     - +15.8
+     - 0
+     - +6.4
+     - 1
+     - 0
+     - not recorded
+     - Spare cells
+   * - t22
+     - ``kimberley_hse``
+     - views
+     - +56.7
+     - 0
+     - +4.0
+     - 12
+     - 0
+     - not recorded
+     - Spare cells
+   * - e19
+     - ``hse_engine``
+     - views
+     - +14.9
+     - 0
+     - +6.3
+     - 8
+     - 0
+     - 2,727
+     - Spare cells
+   * - t23
+     - ``kimberley_hse``
+     - views
+     - +34.1
+     - 0
+     - +4.0
+     - 13
+     - 0
+     - not recorded
+     - Spare cells
+   * - t24
+     - ``kimberley_hse``
+     - views
+     - +34.1
+     - 0
+     - +5.2
+     - 13
+     - 0
+     - 4,469
+     - Revision 1 as a metal-only ECO
 
 Slack of the same runs at the earlier stages, against the target of -45 ps
 before routing:
@@ -448,6 +528,13 @@ the engine's ports.
 
 ``make flow`` took 2 min 56 s for e7 and t6 from the RTL, on eight threads,
 and 1 min 39 s for t7 from the top's synthesis.
+
+e17 to e19 and t20 to t24 are release 1.2's layouts, with spare cells from e17
+and t21 on. t20 tried a branch of its own for engine 3's clock and was not
+kept. e18 and t22 changed the repair after the tree, e19 and t23 the memory
+clocks, and t24 the top's routed hold margin, 3 to 5 ps. Their slacks are the
+flow's own session at each corner, and their overflow the first global route's.
+Revision 1 is the metal-only ECO on t24 (Revision 1 as a metal-only ECO).
 
 e13 to e16 and t15 to t19 are release 1.1's layouts, on six or eight threads
 (e12, the memory clocks with the engine's margin after routing at 3 ps, gave
@@ -719,6 +806,69 @@ from the workload at TT.
      - 89.62
      - 42 min
      - Top sign-off
+   * - t23-s1
+     - ``kimberley_hse``
+     - PARTIAL (``--only``)
+     - 
+     - +38.9
+     - +2.7
+     - not recorded
+     - 10 min
+     - Revision 1 as a metal-only ECO
+   * - e19-s1
+     - ``hse_engine``
+     - PASS
+     - 
+     - +16.5
+     - +5.7
+     - 20.86
+     - 20 min
+     - Spare cells
+   * - t24-s1
+     - ``kimberley_hse``
+     - PARTIAL (``--only``)
+     - 
+     - +38.9
+     - +3.8
+     - 90.45
+     - 8 min
+     - Spare cells
+   * - r1-s1
+     - ``kimberley_hse_eco1``
+     - PARTIAL (``--only``)
+     - 
+     - +38.9
+     - +3.8
+     - 90.45
+     - 9 min
+     - Revision 1 as a metal-only ECO
+   * - e19-r2
+     - ``hse_engine``
+     - PASS (release)
+     - 
+     - +16.5
+     - +5.7
+     - 20.86
+     - 18 min
+     - Spare cells
+   * - t24-r2
+     - ``kimberley_hse``
+     - PASS (release)
+     - 
+     - +38.9
+     - +3.8
+     - 90.45
+     - 38 min
+     - Spare cells
+   * - r1-r2
+     - ``kimberley_hse_eco1``
+     - PASS (release)
+     - 
+     - +38.9
+     - +3.8
+     - 90.45
+     - 42 min
+     - Revision 1 as a metal-only ECO
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -756,6 +906,27 @@ clock balance, which no step improves, so its database differs from the base
 in fillers only (every other cell has the same master, place and orientation).
 The own checks passed, 7 of 7: the scan shift through all 22 chains, flat timing (setup +14.6 ps, hold +4.4 ps, boundary skew 23.5 ps against 30 ps), the clock trees, and the drop with the sustained workload's activity (0.124% in the engine, 0.620% at the top). e16-r1 and t19-r1 are ``signoff run --release`` in the same
 checkout, with eight jobs.
+
+Release 1.2's runs are named after e19, t24 and revision 1 (r1, the ECO on
+t24). t23-s1, with ``--record`` and the checks that give the recorded
+figures, read the top's worst hold at +2.7 ps, under the +3 ps that the
+release holds, and the top was laid out again as t24 with a routed hold margin
+of 5 ps. e19-s1 is a whole run with ``--record`` in the working checkout, beside
+the locked limits. t24-s1 and r1-s1 ran after it with ``--record`` and the
+checks that give the recorded figures (lock, design, bench, size, placement,
+slack, power, routing, constraints and exceptions, levels, and for r1 frozen and
+goals), so that the top's power takes the engine's whole-run figure. A whole
+trial run of revision 1 on t23 passed every check it reached before it was
+stopped for the new layout (frozen, equiv, rtl, lvs, ir and gatesim among them).
+e19-r2, t24-r2 and r1-r2 are ``signoff run --release`` in a clean checkout of
+commit d5cb4d2 beside the locked limits, whose ``make flow eco revision1
+revision1-timing`` rebuilt e19, t24 and revision 1 with routed databases
+identical byte for byte to those of the working checkout, with eight jobs, one
+run at a time. The own checks ran in the working checkout on the same layouts,
+with the top's sign-off power of t24-s1: the scan shift through all 22 chains,
+the clock trees and the drop (0.120% in the engine, 0.628% at the top) passed,
+and flat timing read hold +5.1 ps and boundary skew 23.8 ps and setup -0.6 ps
+inside engine 0, which stands in ``signoff/pending``.
 
 Hand-off runs
 -------------

@@ -1,8 +1,8 @@
 Pictures
 ========
 
-The pictures in ``images/`` are the flow's own, drawn from the DEF of run e16
-(engine) and run t19 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
+The pictures in ``images/`` are the flow's own, drawn from the DEF of run e19
+(engine) and run t24 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
 pixels with ``convert -resize 600x600``. Congestion is the global router's
 usage per tile, from blue (free) to red (full).
 
@@ -19,7 +19,8 @@ usage per tile, from blue (free) to red (full).
      - the engine's congestion at placement and after routing; the densest tiles
        lie in the CDF logic between the banks
    * - ``kimberley_hse_3_place.png``
-     - the top after placement: the north band above the four engine slots
+     - the top after placement: the north band above the four engine slots, with
+       its two lines of spare groups
    * - ``kimberley_hse_3_place_congestion.png``, ``kimberley_hse_5_route_congestion.png``
      - the top's congestion; the red line lies just above the 14 um register
        strips over the engines, where the band's logic meets the strips' fence and
