@@ -122,7 +122,12 @@ clocked in every session. The worst setup path runs from a CDF bank's read data
 1.1's layouts, but reads -0.6 ps where the engine's own session on the same
 parasitics reads +15.2 ps. The two sessions see the same pins, slews, loads and
 clock arrivals, and differ in the delay of two full adders' A to CON arcs (7.0
-and 8.7 ps). That is listed in ``signoff/pending`` and its cause is not traced.
+and 8.7 ps). The flat session adds the timer's term for inputs that switch
+together to those two adders, whose inputs reconverge from one bank read bit
+through the adder before them and an inverter; the engine's own session leaves
+it out. A flat session with that term turned off read the path at +15.7 ps. Why
+the session of one level leaves the term out was not traced, and the path is
+listed in ``signoff/pending``.
 The worst hold path is a scan link in the CDF port manager. The worst pair is
 engine 1's ``rec_data[150]`` against the distribution register that feeds it,
 23.8 ps apart at SS.

@@ -312,10 +312,10 @@ meets it or the reason it is missed.
      - run record Spare cells, ``scripts/spare_distance.py``
    * - SIGNOFF PASS at both levels with the lock check and with the release bars
      - PASS at both levels and at revision 1, lock check and release bars included
-     - e19-s1; e19-r2, t24-r2, r1-r2
+     - e19-s1; e19-r3, t24-r3, r1-r3 (one ``make signoff`` with the release bars)
    * - flat timing at or above zero, boundary skew at most 30 ps
      - setup -0.6 ps inside engine 0, listed in the pending list; hold +5.1 ps; skew 23.8 ps
-     - own checks
+     - own checks; missed in setup, traced to the timer's term for inputs that switch together, which the flat session adds to two full adders and the engine's session does not (+15.7 ps without it; run record Spare cells)
    * - sign-off hold at least +3 ps at SS and FF
      - engine +5.7, top +3.8, revision 1 +3.8 (t23 read +2.7 at the top, and the routed margin went from 3 to 5 ps)
      - e19-s1, t24-s1, r1-s1
@@ -345,7 +345,7 @@ meets it or the reason it is missed.
      - ``make eco``
    * - revision 1 as a metal-only ECO with its own sign-off
      - 23 pins reconnected on spare and tie cells, 18 nets routed again, 0 cells added, removed, moved or resized; SIGNOFF PASS with its ``[frozen]`` table and the release bars
-     - run record Revision 1 as a metal-only ECO, r1-s1, r1-r2
+     - run record Revision 1 as a metal-only ECO, r1-s1, r1-r3
    * - the ECO netlist proved equal to the patched RTL
      - EQUIVALENT
      - ``make equivalence-revision1``, in CI
@@ -353,8 +353,8 @@ meets it or the reason it is missed.
      - 44 of 44 read back, the top's views from revision 1; the engine cell alike in the base and revision-1 GDS and the engine's own
      - ``make handoff``
    * - one ``make signoff`` from a clean checkout of the release
-     - not run as one command; its parts were: the flow, ECO round and revision 1 rebuilt byte for byte in a clean checkout, the three configurations there with the release bars, the own checks in the working checkout
-     - missed for time; e19-r2, t24-r2, r1-r2 and the own checks stand in
+     - SIGNOFF PASS at all three with the release bars and the own checks 7 of 7, in 91 minutes from a clean checkout of bcfe637; every figure of record read again
+     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release``: e19-r3, t24-r3, r1-r3
    * - CI with the ECO stage and its equivalence check
-     - 15 of 15 on clean clones of 7d9f0d5 and fa3832c, empty home folder, about 32 minutes
+     - 15 of 15 on a clean clone of bcfe637, empty home folder, 26 minutes
      - ``.ci/run``

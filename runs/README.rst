@@ -869,6 +869,33 @@ from the workload at TT.
      - 90.45
      - 42 min
      - Revision 1 as a metal-only ECO
+   * - e19-r3
+     - ``hse_engine``
+     - PASS (release)
+     - 
+     - +16.5
+     - +5.7
+     - 20.86
+     - 16 min
+     - Spare cells
+   * - t24-r3
+     - ``kimberley_hse``
+     - PASS (release)
+     - 
+     - +38.9
+     - +3.8
+     - 90.45
+     - 32 min
+     - Spare cells
+   * - r1-r3
+     - ``kimberley_hse_eco1``
+     - PASS (release)
+     - 
+     - +38.9
+     - +3.8
+     - 90.45
+     - 28 min
+     - Revision 1 as a metal-only ECO
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -918,15 +945,26 @@ slack, power, routing, constraints and exceptions, levels, and for r1 frozen and
 goals), so that the top's power takes the engine's whole-run figure. A whole
 trial run of revision 1 on t23 passed every check it reached before it was
 stopped for the new layout (frozen, equiv, rtl, lvs, ir and gatesim among them).
-e19-r2, t24-r2 and r1-r2 are ``signoff run --release`` in a clean checkout of
-commit d5cb4d2 beside the locked limits, whose ``make flow eco revision1
-revision1-timing`` rebuilt e19, t24 and revision 1 with routed databases
+e19-r2, t24-r2 and r1-r2 are ``signoff run --release`` in a clean checkout
+beside the locked limits on the machine before this one, from commits that were
+lost with that machine; their content was committed again as fc2fb8f to
+bcfe637, and e19-s1, t24-s1 and r1-s1 ran there too. That checkout's ``make
+flow eco revision1 revision1-timing`` rebuilt e19, t24 and revision 1 with routed databases
 identical byte for byte to those of the working checkout, with eight jobs, one
 run at a time. The own checks ran in the working checkout on the same layouts,
 with the top's sign-off power of t24-s1: the scan shift through all 22 chains,
 the clock trees and the drop (0.120% in the engine, 0.628% at the top) passed,
 and flat timing read hold +5.1 ps and boundary skew 23.8 ps and setup -0.6 ps
 inside engine 0, which stands in ``signoff/pending``.
+
+e19-r3, t24-r3 and r1-r3 are the sign-off steps of one ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit bcfe637
+beside the locked limits, on this machine, with eight sign-off jobs, which took
+91 minutes with its flow, ECO round, revision 1 and own checks. The rebuild read
+every figure of record unchanged (the ``record`` checks passed), and the
+timing-ECO round left both levels' odb, DEF and GDS equal to the base's. The
+own checks passed 7 of 7 with the figures above, the flat setup miss listed as
+open. The wall times give the longest check of each run.
 
 Hand-off runs
 -------------
@@ -943,3 +981,10 @@ back 43 of 43 views and checks. The models of both levels agree with their
 routed layouts, the engine's within 4.2 ps looser and 10.5 ps tighter at 100
 group checks and the top's within 3.8 and 5.8 ps at 160, and each control copy
 with a budget 50 ps longer fails as it must (Timing models at the chip).
+
+``make handoff`` in the clean checkout of commit bcfe637, after its ``make
+signoff``, read back 44 of 44 views and checks on e19 with revision 1 of t24:
+the engine's models within 3.7 ps looser and 6.4 ps tighter than the routed
+engine at 100 group checks, the top's (revision 1) within 3.7 and 6.0 ps at
+160, each control copy failing as it must, and the engine cell alike in the base
+GDS, revision 1's and the engine's own.

@@ -153,8 +153,10 @@ Sign-off
 --------
 
 ``signoff/kimberley_hse_eco1.toml`` signs revision 1. Run r1-s1 wrote its
-figures with ``--record`` and r1-r2 is a whole run with ``--release`` in a clean
-checkout beside the locked limits:
+figures with ``--record`` and r1-r3 is a whole run with ``--release``, the
+third sign-off step of one ``make signoff`` from a clean checkout beside the
+locked limits (r1-r2 before it, on the machine before this one, read the
+same):
 
 .. code-block:: text
 

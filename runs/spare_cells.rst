@@ -418,3 +418,27 @@ output only on the scan path, so the equivalence checks need no setting for
 them. The structure check takes the open outputs and tied inputs as they are.
 Sign-off's slack, electrical, routing, power and IR checks, the bench on the
 netlists and the project's flat timing were not run on these layouts.
+
+Flat setup of e19 with t24
+--------------------------
+
+The own checks on e19 with t24 read flat setup at -0.6 ps at SS in ``func``, on
+engine 0's path from CDF bank 2's read data (``rd_out[58]``) into
+``u_cdf.cod_fl3[8]``. The engine's own session on the same netlist and
+parasitics reads that endpoint at +15.2 ps, with the same clock arrivals. The
+15.8 ps lie in the A to CON arcs of two full adders of the path, ``_19145_``
+(+7.0 ps) and ``_19147_`` (+8.7 ps), with the same input slews and loads in
+both sessions.
+
+The timer's delay report of those arcs names the difference: the flat session
+adds its term for inputs that switch together (6.7 and 7.8 ps before the 5%
+derate), and the engine's session does not. The timer counts the two adders'
+drivers among those whose inputs carry one signal in the flat session only:
+their inputs reconverge from one bank read bit, through the adder before them
+(``_19144_``) on one side and an inverter on the other. A flat session with the
+term turned off read the path at +15.7 ps. Both sessions were run on the
+databases of the clean-checkout rebuild of release 1.2, at SS in ``func``.
+
+Why the session of one level leaves the term out was not traced. The sign-off
+command reads the engine alone, at +16.5 ps. No layout change was tried
+against the miss, and it stays in ``signoff/pending``.
