@@ -315,7 +315,7 @@ meets it or the reason it is missed.
      - e19-s1; e19-r3, t24-r3, r1-r3 (one ``make signoff`` with the release bars)
    * - flat timing at or above zero, boundary skew at most 30 ps
      - setup -0.6 ps inside engine 0, listed in the pending list; hold +5.1 ps; skew 23.8 ps
-     - own checks; missed in setup, traced to the timer's term for inputs that switch together, which the flat session adds to two full adders and the engine's session does not (+15.7 ps without it; run record Spare cells)
+     - own checks; missed in setup, traced to the timer's term for inputs that switch together, which the flat session adds to two full adders and the engine's session does not (+15.7 ps without it); an engine setup repair to 18 ps cured it with t24 (+14.0 ps) but sent the top into a new layout that failed its timing-ECO round, and was not kept (run record Spare cells)
    * - sign-off hold at least +3 ps at SS and FF
      - engine +5.7, top +3.8, revision 1 +3.8 (t23 read +2.7 at the top, and the routed margin went from 3 to 5 ps)
      - e19-s1, t24-s1, r1-s1

@@ -440,5 +440,19 @@ term turned off read the path at +15.7 ps. Both sessions were run on the
 databases of the clean-checkout rebuild of release 1.2, at SS in ``func``.
 
 Why the session of one level leaves the term out was not traced. The sign-off
-command reads the engine alone, at +16.5 ps. No layout change was tried
-against the miss, and it stays in ``signoff/pending``.
+command reads the engine alone, at +16.5 ps.
+
+One layout change was tried against the miss, from that cause: the engine's
+routed setup repair aimed 18 ps past zero in place of 0, so that the engine
+keeps the 15.8 ps that the flat session adds (layout e20, flow only, not
+committed). The repair swapped 3 cells to a faster threshold voltage, and the
+flow's engine setup went from 15.2 to 18.9 ps with hold unchanged. Flat timing
+of e20 with t24's top, netlists and parasitics, read setup +14.0 ps at SS in
+``func``. But the engine's timing views changed with it (the load ranges and
+delays of its port arcs), and the top, laid out again on them from its
+floorplan, came out another layout: before balancing, engine 3's port registers
+were clocked 29.3 ps after the top's facing registers, the balancing steps left
+hold at -47.9 ps for the repair after them, and the top's timing-ECO round stopped on a failed
+legalization (230 cells moved up to 60 um on the routed layout). Closing that
+top again did not fit in this release's time, so the change was not kept and
+the miss stays in ``signoff/pending``.
