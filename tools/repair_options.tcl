@@ -10,3 +10,7 @@ set ::routed_repair_options {-skip_cell_moves}
 # that it sizes every cell together: an engine at +2.2 ps had 3,864 cells resized, 2,507 of them to SLVT. The
 # repair after the tree changes only a few cells at a time, each step timed.
 set ::tree_repair_options {-few_cells}
+
+# A routed setup repair that keeps every wire: laypnr swaps cells only for twins of another threshold voltage and
+# the same footprint.
+set ::setup_swap_options {-sequence vt_swap -match_cell_footprint}
