@@ -164,7 +164,7 @@ FLOORPLAN_INPUTS.$(ENGINE) := flow/scripts/wire_rc.tcl flow/scripts/engine_macro
 PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl flow/scripts/spare_flops.tcl flow/scripts/spare_gates.tcl
 CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl \
   flow/scripts/memory_clocks.tcl flow/scripts/scan_order.tcl tools/repair_options.tcl
-ROUTE_INPUTS.$(ENGINE) := flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl flow/scripts/layout_state.tcl tools/repair_options.tcl
+ROUTE_INPUTS.$(ENGINE) := flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl flow/scripts/layout_state.tcl flow/scripts/setup_swaps.tcl tools/repair_options.tcl
 FINAL_INPUTS.$(ENGINE) := flow/scripts/final_timing.tcl
 $(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE).json))
 
@@ -181,7 +181,7 @@ PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/strip_join.tcl 
   flow/scripts/spare_flops.tcl flow/scripts/spare_gates.tcl
 CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl flow/scripts/scan_order.tcl \
   tools/repair_options.tcl
-ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl flow/scripts/layout_state.tcl \
+ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl flow/scripts/layout_state.tcl flow/scripts/setup_swaps.tcl \
   flow/scripts/engine_clocks.tcl tools/repair_options.tcl \
   flow/scripts/edge_registers.tcl $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock
 FINAL_INPUTS.$(TOP) := flow/scripts/final_timing.tcl $(call results,$(ENGINE))/6_final.gds

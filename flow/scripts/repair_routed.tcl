@@ -6,6 +6,7 @@ if {![info exists ::routed_hold_margin]} {
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(REPAIR_OPTIONS_TCL)
 source [file join [file dirname [info script]] layout_state.tcl]
+source [file join [file dirname [info script]] setup_swaps.tcl]
 
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
@@ -119,6 +120,7 @@ if {[info exists ::env(ENGINE_CLOCK_FILE)]} {
 set misses [routed_misses]
 if {!$misses && !$unbalanced} {
   utl::report "Nothing to repair after routing"
+  setup_swaps $block
   return
 }
 
@@ -194,3 +196,5 @@ if {$::fillers_removed} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
+
+setup_swaps $block
