@@ -95,42 +95,44 @@ any.
      - worst pair skew (ps)
      - pairs over 30 ps
    * - ``func``, SS
-     - -0.6
-     - +22.8
-     - 23.8
+     - +13.2
+     - +21.4
+     - 28.1
      - 0 of 3,036
    * - ``func``, FF
-     - +212.0
-     - +5.1
-     - 22.3
+     - +196.5
+     - +5.2
+     - 22.6
      - 0 of 3,036
    * - ``shift``, SS
-     - +722.1
-     - +22.8
-     - 23.8
+     - +723.5
+     - +21.4
+     - 28.1
      - 0 of 3,036
    * - ``shift``, FF
-     - +821.7
-     - +5.1
-     - 22.3
+     - +822.1
+     - +5.2
+     - 22.6
      - 0 of 3,036
 
-The figures on this page are those of ``make own-checks`` on e19 with t24,
+The figures on this page are those of ``make own-checks`` on e20 with t25,
 release 1.2's layouts. All 22,976 registers, the 24 memories among them, are
 clocked in every session. The worst setup path runs from a CDF bank's read data
 (``u_cdf.g_bank[2]``) to a register of ``cod_fl3`` in engine 0, as on release
-1.1's layouts, but reads -0.6 ps where the engine's own session on the same
-parasitics reads +15.2 ps. The two sessions see the same pins, slews, loads and
-clock arrivals, and differ in the delay of two full adders' A to CON arcs (7.0
-and 8.7 ps). The flat session adds the timer's term for inputs that switch
-together to those two adders, whose inputs reconverge from one bank read bit
-through the adder before them and an inverter; the engine's own session leaves
-it out. A flat session with that term turned off read the path at +15.7 ps. Why
-the session of one level leaves the term out was not traced, and the path is
-listed in ``signoff/pending``.
-The worst hold path is a scan link in the CDF port manager. The worst pair is
-engine 1's ``rec_data[150]`` against the distribution register that feeds it,
-23.8 ps apart at SS.
+1.1's layouts. On e19 with t24 that path read -0.6 ps where the engine's own
+session on the same parasitics read +15.2 ps: the two sessions saw the same
+pins, slews, loads and clock arrivals, and differed in the delay of two full
+adders' A to CON arcs (7.0 and 8.7 ps). The flat session adds the timer's term
+for inputs that switch together to those two adders, whose inputs reconverge
+from one bank read bit through the adder before them and an inverter; the
+engine's own session leaves it out. A flat session with that term turned off
+read the path at +15.7 ps. Why the session of one level leaves the term out was
+not traced. The engine's routed setup now aims 18 ps past zero by
+threshold-voltage swaps in place (e20), and the path reads +13.2 ps flat. The
+worst hold path is a scan link in the CDF port manager. The worst pair is
+engine 3's ``cdfl_data[3]`` against the CDF port manager's register that feeds
+it, 28.1 ps apart at SS, engine 3 being clocked 17.4 ps after the top's facing
+registers on average (Overflow and engine clock balance, in ``runs/``).
 
 Clock trees
 -----------
@@ -341,9 +343,9 @@ it must produce. The base cases of the scan and flat checks pass.
      - a recording that must pass
 
 All 28 cases gave their expected verdict in the latest run (``make own-checks``
-on e19 with t24).
+on e20 with t25).
 
-The flat timing figures on this page come from e19 with t24. The IR figures in
-the table of IR drop come from layout e11 with t14; on e19 with t24 the own check
+The flat timing figures on this page come from e20 with t25. The IR figures in
+the table of IR drop come from layout e11 with t14; on e20 with t25 the own check
 reads 0.120% in the engine and 0.628% at the top. The other figures come from
 the flow run that first built the engine with its 158-bit record port.

@@ -192,7 +192,7 @@ low where it touches only how the files read.
    * - V13
      - Engine 3's port registers were clocked 16.3 ps after the top's facing registers, against the flow's balancing tolerance of 8 ps, and no balancing step closed it.
      - medium
-     - Cause: engine 3's clock gate hangs on a second-level tree buffer that also drives register subtrees, 48 um away, and is the tree's farthest sink (123 um from the root), so it is 11 ps later than engine 2 on the same buffer, and no step moves a gate by less than a whole level (45 ps). A branch of its own from the tree's entry closed it to 6.3 ps but took the top's sign-off hold from +4.5 to +2.3 ps, so it was not kept. The tolerance is 12 ps, from the flat check's 30 ps less the facing registers' spread of up to 15 ps and 3 ps of estimate error.
+     - Cause: engine 3's clock gate hangs on a second-level tree buffer that also drives register subtrees, 48 um away, and is the tree's farthest sink (123 um from the root), so it is 11 ps later than engine 2 on the same buffer, and no step moves a gate by less than a whole level (45 ps). A branch of its own from the tree's entry closed it to 6.3 ps but took the top's sign-off hold from +4.5 to +2.3 ps, so it was not kept. The tolerance is 12 ps, from the flat check's 30 ps less the facing registers' spread of up to 15 ps and 3 ps of estimate error. On the release's top, t25, engines 0 and 3 stand 12.8 and 17.4 ps late for the same cause, over the tolerance, and the flat boundary skew reads 28.1 ps within 30; the balance is listed as missed.
      - The flow's engine clock record in the route log of every top layout, and the flat check (own checks).
    * - V14
      - The top's timing-ECO round repaired nothing but took the fillers out and put them back, so its database differed from the base that sign-off read.
@@ -202,7 +202,7 @@ low where it touches only how the files read.
    * - V15
      - The engine model check's tighter limit, 11 ps, was set from the largest difference seen, 10.5 ps at ``cdfl_data`` setup, whose cause is not traced.
      - low
-     - Not traced. On e19 the model check's largest differences are 3.7 ps looser (``cdfl_valid`` hold at FF) and 6.4 ps tighter (``cdfl_valid`` setup at SS), and the 10.5 ps at ``cdfl_data`` setup of e16 is not seen. The difference stays listed as untraced, and the limits stand.
+     - Not traced. On e20 the model check's largest differences are 3.7 ps looser (``cdfl_valid`` hold at FF) and 6.4 ps tighter (``cdfl_valid`` setup at SS), and the 10.5 ps at ``cdfl_data`` setup of e16 is not seen. The difference stays listed as untraced, and the limits stand.
      - The hand-off read-back (``model_timing_hse_engine``) on the release's engine.
    * - V16
      - Neither level held a spare cell, so a functional change after tape-out needed new base layers.
@@ -305,47 +305,47 @@ meets it or the reason it is missed.
    :widths: 40 30 30
 
    * - target
-     - result on e19 with t24 and revision 1
+     - result on e20 with t25 and revision 1
      - run, or reason
    * - spare groups at both levels, content and pitch derived, with groups, cells, area, chain lengths and distance stated
-     - engine 8 groups and top 22 of 14 cells (1.487 um2), 11.9 and 32.7 um2; chains 4 x 959 and 1,492 x 4, 1,493, 147; every cell within 28.4 and 26.5 um of a complete group
+     - engine 8 groups and top 22 of 14 cells (1.487 um2), 11.9 and 32.7 um2; chains 4 x 959 and 1,492 x 4, 1,493, 147; every cell within 28.4 and 26.6 um of a complete group
      - run record Spare cells, ``scripts/spare_distance.py``
    * - SIGNOFF PASS at both levels with the lock check and with the release bars
      - PASS at both levels and at revision 1, lock check and release bars included
-     - e19-s1; e19-r3, t24-r3, r1-r3 (one ``make signoff`` with the release bars)
+     - e20-s1; e20-r1, t25-r1, t25r1-r1 (one ``make signoff`` with the release bars)
    * - flat timing at or above zero, boundary skew at most 30 ps
-     - setup -0.6 ps inside engine 0, listed in the pending list; hold +5.1 ps; skew 23.8 ps
-     - own checks; missed in setup, traced to the timer's term for inputs that switch together, which the flat session adds to two full adders and the engine's session does not (+15.7 ps without it); an engine setup repair to 18 ps cured it with t24 (+14.0 ps) but sent the top into a new layout that failed its timing-ECO round, and was not kept (run record Spare cells)
+     - setup +13.2 ps, hold +5.2 ps, skew 28.1 ps
+     - own checks; on e19 with t24 setup read -0.6 ps, traced to the timer's term for inputs that switch together, which the flat session adds to two full adders and the engine's session does not; the engine's routed setup now aims 18 ps past zero by swaps in place (e20), after a first attempt that rerouted nets was not kept (run record Spare cells)
    * - sign-off hold at least +3 ps at SS and FF
-     - engine +5.7, top +3.8, revision 1 +3.8 (t23 read +2.7 at the top, and the routed margin went from 3 to 5 ps)
-     - e19-s1, t24-s1, r1-s1
+     - engine +5.7, top +4.4, revision 1 +4.4 (t23 read +2.7 at the top, and the routed margin went from 3 to 5 ps)
+     - e20-s1, t25-s1, t25r1-s1
    * - the flow's final hold within 2 ps of sign-off's
-     - engine 0.6 apart (+6.3 against +5.7), top 1.4 apart (+5.2 against +3.8)
-     - ``final_timing_FF.rpt``, e19-s1, t24-s1
+     - engine 0.6 apart (+6.3 against +5.7), top 0.8 apart (+5.2 against +4.4)
+     - ``final_timing_FF.rpt``, e20-s1, t25-s1
    * - hold buffers at most 5,200 flat and 450 um2, none on memory pins
-     - 3,812 (402 x 4 + 2,204), 324.6 um2, none on a memory pin
+     - 3,126 (402 x 4 + 1,518), 267.5 um2, none on a memory pin
      - ``make hold-report``
    * - outline, M1 to M7, IR, DRC and LVS, 22 chains, throughput 1,999, mutants, coverage, both model checks
-     - as in the README's table; model checks engine within +3.7 and 6.4 ps, top within +3.7 and 6.0 ps, each control failing as it must
+     - as in the README's table; model checks engine within +3.7 and 6.4 ps, top within +4.2 and 8.7 ps, each control failing as it must
      - the sign-off runs, own checks and ``make handoff``
    * - ``power_mw`` and ``cell_area_um2`` change only by the spares
-     - engine 20.697 to 20.862 mW (+0.009 spare cells, +0.146 clock tree) and 2,709.3 to 2,727.3 um2 (+11.9 spares, +6.8 clock tree); top 89.621 to 90.452 mW (+0.66 the engines, +0.029 spares, +0.125 clock tree, +0.029 hold buffers) and 4,382.1 to 4,469.4 um2 (+32.7 spares, +12.1 clock tree, +62.2 hold buffers, -19.8 logic)
-     - partly missed: the tree builder made 46 more buffers in the engine for its 8 spare flops and 32 more at the top for 22, and the top's input ports took 768 more hold buffers with the engine's new models (run record Spare cells)
+     - engine 20.697 to 20.862 mW (+0.009 spare cells, +0.146 clock tree) and 2,709.3 to 2,727.3 um2 (+11.9 spares, +6.8 clock tree); top's own 6.834 to 6.744 mW (+0.029 spares, -0.107 clock tree, +0.004 hold buffers, -0.017 other) and 4,382.1 to 4,392.6 um2 (+32.7 spares, -7.9 clock tree, +5.1 hold buffers, -19.4 other); top 89.621 to 90.191 mW with the engines
+     - missed in the engine: the tree builder made 46 more buffers for its 8 spare flops, cause beyond the root net not traced; met at the top (run record Spare cells, ``scripts/cell_classes.py``)
    * - utilization at freeze with and without the spares, 62 +- 1 without
      - 61.5% with, 61.35% without
      - floorplan check in CI
    * - V12: the first global route's overflow cured at each level
-     - engine 8 tracks (2 on e16), top 13 (10 on t19)
+     - engine 8 tracks (2 on e16), top 9 (10 on t19, 13 on t24)
      - missed: the causes are found, and no attempt at them was kept (three at the top, the reserve and the placer in the engine); run record Overflow and engine clock balance; both rows stay pending
    * - V13: each engine within the balancing tolerance, or the tolerance from a stated reason
-     - gaps 2.3, 9.5, 3.2 and 1.7 ps within 12 ps, set from the flat check's 30 ps; engine 3's 16.3 ps on t19 traced to its place on the tree
-     - the route log of t24, and the run record Overflow and engine clock balance
+     - on t25 engines 0 and 3 at 12.8 and 17.4 ps, over the 12 ps set from the flat check's 30 ps, with no step that helps; flat boundary skew 28.1 ps; on t24 2.3, 9.5, 3.2 and 1.7 ps; engine 3's 16.3 ps on t19 traced to its place on the tree
+     - missed on t25: the route log of t25, and the run record Overflow and engine clock balance
    * - V14: a timing-ECO round that repairs nothing leaves its database as it was
      - the round's odb, DEF and GDS equal the base's at both levels
      - ``make eco``
    * - revision 1 as a metal-only ECO with its own sign-off
      - 23 pins reconnected on spare and tie cells, 18 nets routed again, 0 cells added, removed, moved or resized; SIGNOFF PASS with its ``[frozen]`` table and the release bars
-     - run record Revision 1 as a metal-only ECO, r1-s1, r1-r3
+     - run record Revision 1 as a metal-only ECO, t25r1-s1, t25r1-r1
    * - the ECO netlist proved equal to the patched RTL
      - EQUIVALENT
      - ``make equivalence-revision1``, in CI
@@ -353,8 +353,8 @@ meets it or the reason it is missed.
      - 44 of 44 read back, the top's views from revision 1; the engine cell alike in the base and revision-1 GDS and the engine's own
      - ``make handoff``
    * - one ``make signoff`` from a clean checkout of the release
-     - SIGNOFF PASS at all three with the release bars and the own checks 7 of 7, in 91 minutes from a clean checkout of bcfe637; every figure of record read again
-     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release``: e19-r3, t24-r3, r1-r3
+     - SIGNOFF PASS at all three with the release bars and the own checks 7 of 7, in 85 minutes from a clean checkout of 9d96620; every record check passed
+     - ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release``: e20-r1, t25-r1, t25r1-r1 (on e19 with t24 at bcfe637: e19-r3, t24-r3, r1-r3, all PASS)
    * - CI with the ECO stage and its equivalence check
-     - 15 of 15 on a clean clone of bcfe637, empty home folder, 26 minutes
+     - 15 of 15 on a clean clone of 9d96620, empty home folder, 24 minutes (and on bcfe637 and a1236ce, the layouts before)
      - ``.ci/run``

@@ -444,6 +444,46 @@ estimate.
      - 0
      - 4,469
      - Revision 1 as a metal-only ECO
+   * - e20a
+     - ``hse_engine``
+     - views
+     - +18.5
+     - 0
+     - +6.3
+     - 8
+     - 0
+     - not recorded
+     - Spare cells
+   * - t25a
+     - ``kimberley_hse``
+     - views; timing-ECO round stopped
+     - +32.9
+     - 0
+     - +0.6
+     - 11
+     - 0
+     - not recorded
+     - Spare cells
+   * - e20
+     - ``hse_engine``
+     - views
+     - +18.6
+     - 0
+     - +6.3
+     - 8
+     - 0
+     - 2,727
+     - Spare cells
+   * - t25
+     - ``kimberley_hse``
+     - views
+     - +47.0
+     - 0
+     - +5.2
+     - 9
+     - 0
+     - 4,393
+     - Spare cells
 
 Slack of the same runs at the earlier stages, against the target of -45 ps
 before routing:
@@ -535,6 +575,12 @@ kept. e18 and t22 changed the repair after the tree, e19 and t23 the memory
 clocks, and t24 the top's routed hold margin, 3 to 5 ps. Their slacks are the
 flow's own session at each corner, and their overflow the first global route's.
 Revision 1 is the metal-only ECO on t24 (Revision 1 as a metal-only ECO).
+e20a aimed the engine's routed setup repair at 18 ps and rerouted the nets it
+changed; t25a, the top laid out again on its views, missed hold after routing
+and its timing-ECO round stopped on legalization, so neither was kept. e20
+reaches the same aim by threshold-voltage swaps in place after the routed
+repair, and t25 is the top laid out again on its views; e20 with t25 and
+revision 1 on t25 are the release's layouts (Spare cells).
 
 e13 to e16 and t15 to t19 are release 1.1's layouts, on six or eight threads
 (e12, the memory clocks with the engine's margin after routing at 3 ps, gave
@@ -896,6 +942,60 @@ from the workload at TT.
      - 90.45
      - 28 min
      - Revision 1 as a metal-only ECO
+   * - e20-s1
+     - ``hse_engine``
+     - PASS
+     - 
+     - +20.0
+     - +5.7
+     - 20.86
+     - 12 min
+     - Spare cells
+   * - t25-s1
+     - ``kimberley_hse``
+     - PARTIAL (``--only``)
+     - 
+     - +51.6
+     - +4.4
+     - 90.19
+     - 7 min
+     - Spare cells
+   * - t25r1-s1
+     - ``kimberley_hse_eco1``
+     - PARTIAL (``--only``)
+     - 
+     - +51.1
+     - +4.4
+     - 90.19
+     - 8 min
+     - Revision 1 as a metal-only ECO
+   * - e20-r1
+     - ``hse_engine``
+     - PASS (release)
+     - 
+     - +20.0
+     - +5.7
+     - 20.86
+     - 13 min
+     - Spare cells
+   * - t25-r1
+     - ``kimberley_hse``
+     - PASS (release)
+     - 
+     - +51.6
+     - +4.4
+     - 90.19
+     - 28 min
+     - Spare cells
+   * - t25r1-r1
+     - ``kimberley_hse_eco1``
+     - PASS (release)
+     - 
+     - +51.1
+     - +4.4
+     - 90.19
+     - 29 min
+     - Revision 1 as a metal-only ECO
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -965,6 +1065,16 @@ every figure of record unchanged (the ``record`` checks passed), and the
 timing-ECO round left both levels' odb, DEF and GDS equal to the base's. The
 own checks passed 7 of 7 with the figures above, the flat setup miss listed as
 open. The wall times give the longest check of each run.
+
+e20-s1 is a whole run with ``--record`` in the working checkout with the
+content of 13817ad, beside the locked limits; t25-s1 and t25r1-s1 ran after it, side by
+side, with ``--record`` and the checks that give the recorded figures (for
+t25r1-s1 also frozen and goals). The wall times of these three are the runs'
+own. e20-r1, t25-r1 and t25r1-r1 are the sign-off steps of one ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit 9d96620
+beside the locked limits, with eight sign-off jobs, which took 85 minutes
+with its flow, ECO round, revision 1 and own checks; their wall times give the
+longest check of each run. All three passed (28, 30 and 32 checks), each record check within its 2% of the figures of record, and the own checks passed 7 of 7: the scan shift through all 22 chains, flat timing (setup +13.2 ps, hold +5.2 ps, boundary skew 28.1 ps), the clock trees, the drop (0.120% and 0.628%) and the 28 failure cases.
 
 Hand-off runs
 -------------

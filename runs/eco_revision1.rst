@@ -176,6 +176,57 @@ the base's, and none falls on the new lines; the three planted faults (bit 3 of
 bench. Coverage is 1,349 of 1,349 lines and 567 of 567 branches, one more of
 each than the base for the new read item.
 
+Revision 1 on t25
+-----------------
+
+The release's top, t25, is the top laid out again on the engine views of e20
+(Spare cells). The same script made revision 1 on it with the same choices:
+
+.. code-block:: text
+
+   Spare group 12, 11.9 um from u_ring.ring_out_data\[0\]$_DFF_P_, of 22 groups
+   Reconnected pins (23)
+   Nets routed again (18)
+   cells_base 74415 cells_eco 74415
+
+``make revision1-timing`` on t25 (``comparison.rpt``), slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - base setup
+     - ECO setup
+     - base hold
+     - ECO hold
+   * - worst, SS
+     - +47.01
+     - +46.83
+     - +21.43
+     - +21.43
+   * - worst, FF
+     - +193.38
+     - +193.58
+     - +5.19
+     - +5.19
+   * - ``u_ring.ring_out_data[0]`` D, SS
+     - +5,367.90
+     - +5,268.73
+     - +42.09
+     - +86.43
+   * - ``u_ring.ring_out_data[0]`` D, FF
+     - +5,539.07
+     - +5,491.36
+     - +14.33
+     - +36.80
+
+The engines' clock gaps are unchanged (-12.79, -3.45, -6.14 and -17.32 ps at
+SS), and no hold miss is found at FF. Run t25r1-s1 wrote revision 1's figures
+with ``--record`` and the checks that give them: frozen 6 of 6, goals 11 of 11
+(18 nets rerouted, no cell added, removed, resized or moved), setup +51.1 ps at
+SS and hold +4.4 ps at FF. t25r1-r1 is the whole run with ``--release`` in the
+release's ``make signoff``: SIGNOFF PASS, 32 checks, frozen 6 of 6, goals 11 of 11, faults 3 of 3 and record 22 of 22.
+
 Times
 -----
 

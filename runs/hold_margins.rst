@@ -302,7 +302,7 @@ the flow up to t19, and the margin stayed 3 ps. On t23 sign-off read the top's
 worst hold (``ring_in_data[7]`` into ``u_ring.hit_address[7]`` at FF) at +2.7 ps,
 1.4 ps under the flow's +4.0 ps, so from t24 the top's margin after routing is
 5 ps and its ECO round's 4.5 ps; t24 reads +5.2 ps in the flow and +3.8 ps at
-sign-off. The
+sign-off, and the release's t25 +5.2 ps and +4.4 ps (t25-s1). The
 margins before routing (5 ps in the engine and 4 ps at the top) keep repair
 after routing small. From e14 on every repair pads only ends that miss its
 margin, and the top's repair after routing keeps 5% slew margin.

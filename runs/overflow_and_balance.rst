@@ -362,6 +362,17 @@ t23) the routed repair took one step each for engines 2 and 0, and the gaps
 ended at 2.3, 9.5, 3.2 and 1.7 ps. Engine 1's 9.5 ps has no step that helps,
 for the same reason as engine 3's on t19; it is within the tolerance.
 
+The top of the release, t25, was laid out again on the views of e20, whose
+routed setup swaps changed one input port's buffer (Spare cells). Its routed
+repair read the gaps at -12.8, -3.5, -6.2 and -17.4 ps and found no step that
+helps engine 0 or engine 3, for the same reason as engine 3's on t19: each is
+its second-level buffer's far engine. Two engines therefore stand over the
+tolerance on t25. The figure that the tolerance protects holds: flat timing of
+e20 with t25 reads the worst register pair across an engine's pins at 28.1 ps
+(engine 3's ``cdfl_data[3]``, func at SS), within 30 ps, and sign-off's slack
+checks pass (t25-s1). No further step was tried, so V13's balance is missed on
+t25 and stays listed in the README.
+
 Figures
 -------
 
@@ -425,9 +436,10 @@ signoff/kimberley_hse.toml --only slack`` ran.
 Not run or not met
 ------------------
 
-- The overflow of release 1.2's layouts is 8 tracks in the engine (e19, in the
-  channel between the CDF banks at y = 50 to 87 um) and 13 at the top (t23, at
-  x = 105 to 156 um above engine 1's strip), on the same causes. Both rows stay
+- The overflow of release 1.2's layouts is 8 tracks in the engine (e19 and
+  e20, in the channel between the CDF banks at y = 50 to 87 um) and 9 at the
+  top (t25, at x = 116 to 145 um, y = 154 to 166 um, above engine 1's strip;
+  13 on t23 and t24), on the same causes. Both rows stay
   in ``signoff/pending``; three attempts at the top (logic into 14 and 16 um
   strips, with and without the cells that serve them) and the reserve changes
   in the engine each followed a cause and none was kept.

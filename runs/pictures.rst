@@ -2,7 +2,7 @@ Pictures
 ========
 
 The pictures in ``images/`` are the flow's own, drawn from the DEF of run e19
-(engine) and run t24 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
+(engine, whose placement and global route e20 keeps) and run t25 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
 pixels with ``convert -resize 600x600``. Congestion is the global router's
 usage per tile, from blue (free) to red (full).
 

@@ -332,9 +332,11 @@ Power and area
 --------------
 
 Sign-off's power and cell area, by class of cell, from the per-instance power
-report and the final DEFs of release 1.1's runs (e16-r1, t19-r1) and 1.2's
-(e19-s1, t24-s1). The top's power includes the four engines at the engine's
-whole-run figure.
+report and the final DEFs of release 1.1's layouts (e16 with t19, rebuilt from
+477c898 and read by sign-off's power check alone, which gave 20.697 and 6.834 mW
+as their records) and 1.2's (e20-s1, t25-s1), classed by
+``scripts/cell_classes.py``. The top's own power leaves out the engines; its
+``power_mw`` counts the four at the engine's whole-run figure.
 
 .. list-table::
    :header-rows: 1
@@ -349,37 +351,45 @@ whole-run figure.
      - +11.9
      - +0.029
      - +32.7
-   * - clock tree
+   * - clock tree (tree buffers and clock gates)
      - +0.146 (506 to 552 cells)
      - +6.8
-     - +0.125 (925 to 957 cells)
-     - +12.1
+     - -0.107 (925 to 901 cells)
+     - -7.9
    * - hold buffers
      - +0.000 (434 to 402)
      - -1.0
-     - +0.029 (1,436 to 2,204)
-     - +62.2
+     - +0.004 (1,436 to 1,518)
+     - +5.1
    * - other logic, flops and memories
-     - +0.010
+     - +0.009
      - +0.3
-     - -0.011
-     - -19.8
+     - -0.017
+     - -19.4
    * - total
      - 20.697 to 20.862
      - 2,709.3 to 2,727.3
-     - 6.834 to 7.006 (89.621 to 90.452 with the engines)
-     - 4,382.1 to 4,469.4
+     - 6.834 to 6.744 (89.621 to 90.191 with the engines)
+     - 4,382.1 to 4,392.6
 
 The spare cells themselves cost little, since their inputs are tied and only
-the flops' clock pins toggle. The clock tree grew with them: the tree builder
-took the engine's 3,836 sinks (3,828 and 8 spare flops) with 119 buffers where
-it had taken 3,828 with 73, and the top's 7,465 (22 more) with 223 where it had
-taken 7,443 with 189. The spare flops stand on the root ``clk`` net, apart from
-the clock gates that drive every other flop, and the cause of the extra buffers
-beyond that was not traced. The top's hold buffers grew at its input ports
-(above). So ``power_mw`` and ``cell_area_um2`` do not change by the spares
-alone: the engine's rise is the spares and their clock tree, and the top's adds
-768 hold buffers.
+the flops' clock pins toggle. In the engine the clock tree grew with them: the
+tree builder took its 3,836 sinks (3,828 and 8 spare flops) with 119 buffers
+where it had taken 3,828 with 73. The spare flops stand on the root ``clk``
+net, apart from the clock gates that drive every other flop, and the cause of
+the extra buffers beyond that was not traced. So the engine's ``power_mw`` and
+``cell_area_um2`` do not change by the spares alone. The top's own power and
+area fell by more than the spares added, with a smaller tree (177 tree buffers
+against 201 on t19) and less other logic. On t24 the top had grown by 768
+input-port hold buffers and 32 tree buffers; t25, laid out again on e20's
+views, has neither. The three swaps of e20 change the engine by 0.0001 mW and
+no area.
+
+``scripts/cell_classes.py`` stops on a master without a LEF size, a DEF without
+components, and an instance that the power table lacks; it was seen to stop on
+each of the first and last (a LEF list without the LVT cells, and a power table
+cut to its first 100 rows). Its area totals equal sign-off's ``cell_area_um2``
+on all four layouts.
 
 Fixes in the flow's own scripts
 -------------------------------
@@ -442,17 +452,44 @@ databases of the clean-checkout rebuild of release 1.2, at SS in ``func``.
 Why the session of one level leaves the term out was not traced. The sign-off
 command reads the engine alone, at +16.5 ps.
 
-One layout change was tried against the miss, from that cause: the engine's
-routed setup repair aimed 18 ps past zero in place of 0, so that the engine
-keeps the 15.8 ps that the flat session adds (layout e20, flow only, not
-committed). The repair swapped 3 cells to a faster threshold voltage, and the
-flow's engine setup went from 15.2 to 18.9 ps with hold unchanged. Flat timing
-of e20 with t24's top, netlists and parasitics, read setup +14.0 ps at SS in
-``func``. But the engine's timing views changed with it (the load ranges and
-delays of its port arcs), and the top, laid out again on them from its
-floorplan, came out another layout: before balancing, engine 3's port registers
-were clocked 29.3 ps after the top's facing registers, the balancing steps left
-hold at -47.9 ps for the repair after them, and the top's timing-ECO round stopped on a failed
-legalization (230 cells moved up to 60 um on the routed layout). Closing that
-top again did not fit in this release's time, so the change was not kept and
-the miss stays in ``signoff/pending``.
+A first layout change, from that cause, aimed the engine's routed setup repair
+18 ps past zero in place of 0, so that the engine keeps the 15.8 ps that the
+flat session adds (layout e20a, flow only, not committed). The repair swapped 3
+cells to a faster threshold voltage and routed their nets again, and the flow's
+engine setup went from 15.2 to 18.9 ps with hold unchanged. Flat timing of that
+engine with t24's top, netlists and parasitics, read setup +14.0 ps at SS in
+``func``. But the rerouted nets moved their neighbours, the engine's timing
+views changed with it (the load ranges and delays of most port arcs), and the
+top, laid out again on them from its floorplan, came out a layout whose engine
+3 was clocked 29.3 ps after the top's facing registers, whose balancing steps
+left hold at -47.9 ps for the repair after them, and whose timing-ECO round
+stopped on a failed legalization (230 cells moved up to 60 um on the routed
+layout). That change was not kept.
+
+The change that was kept reaches the same aim without touching a wire. After
+the routed repair, ``flow/scripts/setup_swaps.tcl`` repairs setup to
+``ROUTED_SETUP_MARGIN`` (18 ps in the engine, unset at the top) with swaps for
+twins of another threshold voltage and the same footprint only, in place, and
+stops on any other change; the timing-ECO round makes none. On e20 it swapped
+three cells:
+
+.. code-block:: text
+
+   Setup swaps: _18871_ from AO32x1_ASAP7_75t_R to AO32x1_ASAP7_75t_L
+   Setup swaps: _19153_ from FAx1_ASAP7_75t_L to FAx1_ASAP7_75t_SL
+   Setup swaps: input299 from BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL
+   Setup swaps: 3 cells swapped in place, worst setup 18.9 ps
+
+``input299`` buffers an input port, so the engine's views changed in that
+port's input capacitance and arcs, and the top was laid out again on them
+(t25). t25 closed in the flow (setup +47.0 ps at SS, hold +5.2 ps at FF), its
+timing-ECO round repaired nothing, and its input ports took 1,137 hold buffers
+where t24's took 1,666, so the top holds 1,518 in all (2,204 on t24). Its first
+global route ends 9 tracks over the reserve (13 on t24). Engines 0 and 3 stand
+12.8 and 17.4 ps after the top's facing registers, over the tolerance of 12 ps,
+with no balancing step that helps (Overflow and engine clock balance).
+
+Flat timing of e20 with t25 reads setup +13.2 ps (func at SS, engine 0's
+``rd_out[43]`` into ``u_cdf.cod_fl3[9]``), hold +5.2 ps (func at FF) and
+boundary skew 28.1 ps within 30, so the pending row was removed. Sign-off reads
+the engine at +20.0 ps (e20-s1) and the top at +51.6 ps (t25-s1).
