@@ -27,7 +27,7 @@ OWN_SUPPLIES := VDD 0.7 VSS 0
 own_layout = timeout $(OWN_TIMEOUT) $(call layout_script,$(1),$(2))
 
 OWN_TARGETS := own-checks own-scan own-scan-engine own-scan-top own-flat own-clocks own-ir own-ir-activity \
-  own-ir-engine own-ir-engine-session own-ir-top own-cases
+  own-ir-engine own-ir-engine-session own-ir-top own-cases own-two-sessions
 .PHONY: $(OWN_TARGETS)
 $(OWN_TARGETS): \
   override NUM_CORES = $(OWN_THREADS)
@@ -90,6 +90,25 @@ own-clocks:
 	$(foreach corner,SS FF,$(call own_flat_session,clock_tree,func,$(corner))$(newline))
 	python3 scripts/own/results.py --pending $(OWN_PENDING) --report $(OWN_DIR)/clock_tree/report.txt clocks \
 	  --top $(TOP) --block $(ENGINE) $(foreach corner,SS FF,--session $(corner)=$(OWN_DIR)/clock_tree/func_$(corner))
+
+# engine 0's worst flat path, timed in func at SS with the engine alone and in the top, under two instance names each
+OWN_TWO_COPY := engine_slot[0].u_engine
+own_two_session = OWN_LIBS="$(call own_libs,SS) $(OWN_MEMORY_LIBS)" OWN_MEMORIES="$(OWN_MEMORIES)" \
+  OWN_BLOCK=$(ENGINE) OWN_BLOCK_NETLIST=$(call own_results,$(ENGINE))/6_final.v \
+  OWN_BLOCK_SPEF=$(call own_results,$(ENGINE))/6_final.spef OWN_BLOCK_SDC=constraints/$(ENGINE).sdc \
+  OWN_TOP=$(TOP) OWN_TOP_NETLIST=$(call own_results,$(TOP))/6_final.v OWN_TOP_SPEF=$(call own_results,$(TOP))/6_final.spef \
+  OWN_TOP_SDC=constraints/$(TOP).sdc OWN_MODE=func OWN_FORM=$(1) OWN_COPY='$(OWN_TWO_COPY)' OWN_INSTANCE='$(2)' \
+  OWN_FROM='u_cdf.g_bank[2].u_bank.u_macro' OWN_TO='u_cdf.cod_fl3[9]$$_DFF_P_/D' OWN_CELLS="_19145_ _19147_" \
+  OWN_OUT=$(OWN_DIR)/two_sessions/$(1)_$(3) \
+  $(call own_layout,scripts/own/two_sessions.tcl,$(OWN_DIR)/two_sessions/$(1)_$(3).log)
+
+own-two-sessions:
+	@rm -rf $(OWN_DIR)/two_sessions && mkdir -p $(OWN_DIR)/two_sessions
+	$(call own_two_session,block,u_engine,plain)
+	$(call own_two_session,block,$(OWN_TWO_COPY),copy)
+	$(call own_two_session,flat,$(OWN_TWO_COPY),copy)
+	$(call own_two_session,flat,engine_slot_0.u_engine,plain)
+	@grep -h "^two_sessions" $(OWN_DIR)/two_sessions/*.log
 
 # activity of the final netlists over the rate window of the bench's sustained workload
 OWN_ACTIVITY_DIR = $(OWN_DIR)/ir/activity

@@ -62,8 +62,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/repair_routed.tcl
 # with both corners loaded the repair read the worst hold 2.4 ps looser than sign-off, so 3 ps there needs 6 here
 export ROUTED_HOLD_MARGIN = 6
-# Flat timing read an engine path 15.8 ps slower than the engine's own session, where the timer counts the inputs
-# of two full adders as switching together in the flat session only (runs, Spare cells). The routed layout's setup
-# aims 18 ps past zero by threshold-voltage swaps in place, which keep every wire.
+# The timer picks the gates that take its term for inputs that switch together by instance name and case analysis,
+# so flat timing of engine 0 reads some paths up to 16.0 ps slower than any session of the engine alone (runs, Two
+# timing sessions). The routed layout's setup aims 18 ps past zero by threshold-voltage swaps in place.
 export ROUTED_SETUP_MARGIN = 18
 export ECO_HOLD_MARGIN = 6
