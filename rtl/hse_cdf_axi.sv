@@ -432,9 +432,9 @@ module hse_cdf_axi #(
       if (load_active && r_valid && load_engine == 3'(e)) begin
         edge_cdfl_data <= r_data;
       end
-      if (cdfs_valid[e]) begin
-        edge_cdfs_data <= cdfs_data[e];
-      end
+      // a save beat is pushed only with its valid, so it loads every cycle without a load multiplexer
+      // outside the strip (runs, Overflow and engine clock balance)
+      edge_cdfs_data <= cdfs_data[e];
       if (!rst_n) begin
         edge_cdfl_valid <= 1'b0;
         edge_cdfs_req <= 1'b0;

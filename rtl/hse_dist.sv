@@ -32,7 +32,9 @@ module hse_dist #(
   output logic [ENGINES-1:0][5:0]   engine_tag,
   output logic [ENGINES-1:0]        engine_active,
   output logic                      start_waited,
-  output logic                      record_dropped
+  output logic                      record_dropped,
+
+  input  logic                      scan_en
 );
 
   localparam logic [1:0] KIND_START = 2'd1;
@@ -61,6 +63,7 @@ module hse_dist #(
   logic [ENGINES-1:0]      closing_sent;
   logic [ENGINES-1:0][2:0] credit;
   logic [ENGINES-1:0]      credit_return;
+  logic [ENGINES-1:0]      binding;
   logic [ENGINES-1:0][5:0] tag;
 
   // distribution register
@@ -154,9 +157,15 @@ module hse_dist #(
   end
 
   // engine binding and credits
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      binding[e] = dispatch && target[e] && kind == KIND_START;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
-      if (dispatch && target[e] && kind == KIND_START) begin
+      if (binding[e]) begin
         tag[e] <= head_tile;
       end
     end
@@ -219,14 +228,26 @@ module hse_dist #(
     logic         edge_cfg_seg_enable;
     logic         edge_cfg_frame_intra;
 
+    // the engine reads its configuration only while bound, so it is taken at binding on a clock gate of its own
+    // in the strip, in place of load multiplexers outside it (runs, Overflow and engine clock balance)
+    logic cfg_clk;
+
+    hse_clock_gate u_cfg_gate (
+      .clk     (clk),
+      .en      (binding[e]),
+      .test_en (scan_en),
+      .gclk    (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk) begin
+      edge_cfg_seg_enable <= config_seg_enable;
+      edge_cfg_frame_intra <= config_frame_intra;
+    end
+
     always_ff @(posedge clk) begin
       if (dist_valid && dist_select[e]) begin
         edge_rec_data <= dist_data;
         edge_rec_age <= dist_age;
-      end
-      if (engine_free[e]) begin
-        edge_cfg_seg_enable <= config_seg_enable;
-        edge_cfg_frame_intra <= config_frame_intra;
       end
       if (!rst_n) begin
         edge_rec_valid <= 1'b0;

@@ -148,12 +148,12 @@ module hse_merge #(
     logic        edge_out_last;
     logic        edge_out_credit;
 
+    // a word is read only with its valid, so the word registers load every cycle without a load multiplexer
+    // outside the strip (runs, Overflow and engine clock balance)
     always_ff @(posedge clk) begin
-      if (out_valid[e]) begin
-        edge_out_data <= out_data[e];
-        edge_out_nbytes <= out_nbytes[e];
-        edge_out_last <= out_last[e];
-      end
+      edge_out_data <= out_data[e];
+      edge_out_nbytes <= out_nbytes[e];
+      edge_out_last <= out_last[e];
       if (!rst_n) begin
         edge_out_valid <= 1'b0;
         edge_out_credit <= 1'b0;

@@ -347,10 +347,13 @@ module hse_ring #(
     logic [2:0]  edge_st_addr;
     logic [31:0] edge_st_data;
 
+    // the address and the word load only through the engine's own fetch, so they share one clock gate in place
+    // of load multiplexers (runs, Overflow and engine clock balance). FETCH_CAPTURE falls exactly when the word
+    // has passed the engine's two registers and this one, with no cycle to spare
     always_ff @(posedge clk) begin
-      edge_st_data <= st_data[e];
-      if (fetch_go && select_unit_core == 3'(e)) begin
-        edge_st_addr <= select_word_core;
+      if (fetch_step != 3'd0 && fetch_unit == 3'(e)) begin
+        edge_st_addr <= fetch_word;
+        edge_st_data <= st_data[e];
       end
       if (!rst_n) begin
         edge_st_snap <= 1'b0;

@@ -157,7 +157,8 @@ module kimberley_hse #(
     .engine_tag         (engine_tag),
     .engine_active      (bound),
     .start_waited       (start_waited),
-    .record_dropped     (record_dropped)
+    .record_dropped     (record_dropped),
+    .scan_en            (scan_en)
   );
 
   // CDF port manager
