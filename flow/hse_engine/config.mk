@@ -53,6 +53,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MEMORY_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -sink_clustering_max_diameter 80
 export HOLD_SLACK_MARGIN = 5
 
 # routing

@@ -6,13 +6,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch 1.296 -offset 0.648
 
-# thin straps between the pairs double the rail via stacks under the logic. they stay between the memory
-# columns' halos, because a thin strap with no rail below ends on a bar via to M6 with no M5 enclosure.
+# The global router counts tracks in cells of 0.57 um from the die's origin. With the 72 nm spacing to wide metal a
+# pair of 0.12 um M5 straps closes 12 tracks, more than a cell column holds, so a column that holds a whole pair
+# keeps no M5 track for the channel's vertical nets. The pairs repeat every three columns, each centred on a column
+# boundary so that the two columns beside it lose half a pair each, and every strap is moved onto an M5 track, so
+# that a wide strap closes five tracks and a thin one closes one.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set gcell 0.57
+set pitch [expr {3 * $gcell}]
+set pair_centre [expr {ceil(($core_x + 0.144) / $pitch) * $pitch}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.168 -pitch $pitch -offset [expr {$pair_centre - 0.144 - $core_x}] \
+  -snap_to_grid
+
+# Thin straps in the middle column double the rail via stacks under the logic. They stay between the memory columns'
+# halos, one track clear of them, because a thin strap with no rail below ends on a bar via to M6 with no M5
+# enclosure.
 set west_edge [$core xMin]
 set east_edge [$core xMax]
 foreach inst [$block getInsts] {
@@ -26,12 +38,14 @@ foreach inst [$block getInsts] {
     set east_edge [expr {min($east_edge, [$box xMin])}]
   }
 }
-set pitch 1.296
 set halo [lindex $::env(MACRO_ROWS_HALO_X) 0]
-set first [expr {ceil((($west_edge - [$core xMin]) / double($dbu) + $halo) / $pitch) * $pitch}]
-set last [expr {(($east_edge - [$core xMin]) / double($dbu) - $halo - 0.312)}]
-set count [expr {int(floor(($last - $first) / $pitch)) + 1}]
-add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.264 -pitch $pitch -offset $first -number_of_straps $count
+set west_limit [expr {$west_edge / double($dbu) + $halo + 0.048}]
+set east_limit [expr {$east_edge / double($dbu) - $halo - 0.048}]
+set thin_centre [expr {ceil(($west_limit + 0.144 - 1.5 * $gcell) / $pitch) * $pitch + 1.5 * $gcell}]
+set count [expr {int(floor(($east_limit - $thin_centre - 0.144) / $pitch)) + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.024 -spacing 0.264 -pitch $pitch \
+  -offset [expr {$thin_centre - 0.144 - $core_x}] -number_of_straps $count -snap_to_grid
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.16 -pitch 1.8 -offset 0.9
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}

@@ -152,11 +152,20 @@ foreach port {clk scan_en} {
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_R]
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set gate_master [$db findMaster ICGx1_ASAP7_75t_R]
+set low_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set high_master [$db findMaster TIEHIx1_ASAP7_75t_R]
+foreach master [list $flop_master $gate_master $low_master $high_master] {
+  if {$master eq "NULL"} {
+    utl::error FLW 966 "a cell of the spare flop's group is missing from the libraries"
+  }
+}
 
-# Each group's scan flop and tie-low come before the chains are stitched, so that the flop is stitched by
-# location like any other. Both are held in place through global placement and freed again before
-# legalization. The flop has its clock on the root net and is not dont_touch, or the tree builder stops on it.
+# Each group's scan flop and its ties come before the chains are stitched, so that the flop is stitched by location
+# like any other. The flop is clocked through a clock gate of its own, held enabled by a tie-high and with its test
+# enable on scan_en, so that it sits at the depth of the gated leaves and the tree needs no branch of its own to
+# reach it. Neither the flop nor the gate is dont_touch, or the tree builder stops on it. All four cells are held in
+# place through global placement and freed again before legalization.
 set group 0
 foreach site $ordered {
   incr group
@@ -165,21 +174,36 @@ foreach site $ordered {
   lassign [nearest_stretch $x $y] row_y1 row_y2 stretch_x1 stretch_x2 row
   set site_width [[$row getSite] getWidth]
   set origin [$row getOrigin]
-  set width [expr {[$flop_master getWidth] + [$tie_master getWidth]}]
+  set width 0
+  foreach master [list $high_master $gate_master $flop_master $low_master] {
+    incr width [$master getWidth]
+  }
   set x [expr {min(max($x - $width / 2, $stretch_x1), $stretch_x2 - $width)}]
   set x [expr {[lindex $origin 0] + int(($x - [lindex $origin 0]) / $site_width) * $site_width}]
 
-  set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo]
+  set low_tie [odb::dbInst_create $block $low_master ${prefix}_tielo]
   set low [odb::dbNet_create $block ${prefix}_low]
-  [$tie findITerm L] connect $low
-  $tie setDoNotTouch 1
+  [$low_tie findITerm L] connect $low
+  $low_tie setDoNotTouch 1
+
+  set high_tie [odb::dbInst_create $block $high_master ${prefix}_enable]
+  set high [odb::dbNet_create $block ${prefix}_high]
+  [$high_tie findITerm H] connect $high
+  $high_tie setDoNotTouch 1
+
+  set gate [odb::dbInst_create $block $gate_master ${prefix}_gate]
+  set gated_clock [odb::dbNet_create $block ${prefix}_clock]
+  [$gate findITerm CLK] connect $clock_net
+  [$gate findITerm ENA] connect $high
+  [$gate findITerm SE] connect $scan_enable_net
+  [$gate findITerm GCLK] connect $gated_clock
 
   set flop [odb::dbInst_create $block $flop_master ${prefix}_flop]
-  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm CLK] connect $gated_clock
   [$flop findITerm D] connect $low
   [$flop findITerm SE] connect $scan_enable_net
 
-  foreach inst [list $flop $tie] {
+  foreach inst [list $high_tie $gate $flop $low_tie] {
     $inst setOrient [$row getOrient]
     $inst setLocation $x $row_y1
     $inst setPlacementStatus FIRM

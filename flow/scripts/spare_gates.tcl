@@ -60,11 +60,28 @@ foreach flop [$block getInsts] {
       set x [expr {$x + [$master getWidth]}]
     }
   }
-  $flop setPlacementStatus PLACED
-  $tie setPlacementStatus PLACED
+  foreach name {flop tielo enable gate} {
+    set inst [$block findInst ${prefix}_$name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 967 "$prefix has no $name"
+    }
+    $inst setPlacementStatus PLACED
+  }
   incr groups
 }
 if {!$groups} {
   utl::error FLW 965 "no spare scan flop to gather a group around"
+}
+
+# The kit's clock gate holds its falling-edge arc under a condition that a tied enable makes true, and a timer that
+# then drops the unconditional arc passes no rising edge to the flop. Its scan link would go untimed and get no hold
+# repair, so the flow stops unless every spare flop's scan input is timed against the clock.
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d\d_flop$} [$inst getName]]} {
+    continue
+  }
+  if {![llength [find_timing_paths -to [get_pins [$inst getName]/SI] -path_delay min]]} {
+    utl::error FLW 968 "[$inst getName] gets no clock edge through its gate, so its scan input is not timed"
+  }
 }
 utl::report "Spare gates added to $groups groups"
