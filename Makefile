@@ -133,11 +133,13 @@ define newline
 
 endef
 
-# the flow's final setup and hold, one corner a session
+# the flow's final setup and hold, one corner a session, with the engine branch where the level has one
+BRANCH_SETTINGS = ENGINE_CLOCK_FILE=$(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock \
+  ENGINE_EDGE_DEPTH=$(shell sed -n 's/^export ENGINE_EDGE_DEPTH = //p' flow/$(TOP)/config.mk)
 define final_timing
 	TIMING_CORNER=$(2) TIMING_DB=$(call results,$(1))/6_final.odb TIMING_SPEF=$(call results,$(1))/6_final.spef \
 	  TIMING_SDC=$(3) TIMING_MACRO_LIBS="$(subst CORNER,$(VIEW_NAME.$(2)),$(VIEW_LIBS.$(1)))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TIMING_REPORT=$(BUILD)/$(1)/reports/final_timing_$(2).rpt \
+	  TIMING_REPORT=$(BUILD)/$(1)/reports/final_timing_$(2).rpt $(BRANCH_SETTINGS) \
 	  $(call layout_script,flow/scripts/final_timing.tcl,$(BUILD)/$(1)/logs/final_timing_$(2).log)
 endef
 
@@ -165,7 +167,7 @@ PLACE_INPUTS.$(ENGINE) := flow/scripts/scan_stitch.tcl flow/scripts/spare_flops.
 CTS_INPUTS.$(ENGINE) := flow/scripts/cts_detach_memories.tcl flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl \
   flow/scripts/memory_clocks.tcl flow/scripts/scan_order.tcl tools/repair_options.tcl
 ROUTE_INPUTS.$(ENGINE) := flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl flow/scripts/layout_state.tcl flow/scripts/setup_swaps.tcl tools/repair_options.tcl
-FINAL_INPUTS.$(ENGINE) := flow/scripts/final_timing.tcl
+FINAL_INPUTS.$(ENGINE) := flow/scripts/final_timing.tcl flow/scripts/engine_clocks.tcl
 $(eval $(call level,$(ENGINE),engine,constraints/$(ENGINE).sdc,,designs/$(ENGINE).json))
 
 # top, with the engine as a hard macro
@@ -179,12 +181,13 @@ FLOORPLAN_INPUTS.$(TOP) := flow/scripts/wire_rc.tcl flow/scripts/top_macros.tcl 
   $(addprefix $(BUILD)/$(ENGINE)/views/$(ENGINE),.lef _ss.lib _ff.lib)
 PLACE_INPUTS.$(TOP) := flow/scripts/top_regions.tcl flow/scripts/strip_join.tcl flow/scripts/edge_registers.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/spare_flops.tcl flow/scripts/spare_gates.tcl
-CTS_INPUTS.$(TOP) := flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl flow/scripts/scan_order.tcl \
+CTS_INPUTS.$(TOP) := flow/scripts/engine_branch.tcl flow/scripts/engine_clocks.tcl flow/scripts/edge_registers.tcl \
+  $(addprefix $(BUILD)/$(ENGINE)/views/$(ENGINE),_ss.clock _ff.clock) flow/scripts/cts_repair.tcl flow/scripts/strip_join.tcl flow/scripts/scan_order.tcl \
   tools/repair_options.tcl
 ROUTE_INPUTS.$(TOP) := flow/scripts/top_route_layers.tcl flow/scripts/global_route_repair.tcl flow/scripts/repair_routed.tcl flow/scripts/layout_state.tcl flow/scripts/setup_swaps.tcl \
   flow/scripts/engine_clocks.tcl tools/repair_options.tcl \
-  flow/scripts/edge_registers.tcl $(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock
-FINAL_INPUTS.$(TOP) := flow/scripts/final_timing.tcl $(call results,$(ENGINE))/6_final.gds
+  flow/scripts/edge_registers.tcl $(addprefix $(BUILD)/$(ENGINE)/views/$(ENGINE),_ss.clock _ff.clock)
+FINAL_INPUTS.$(TOP) := flow/scripts/final_timing.tcl flow/scripts/engine_clocks.tcl $(call results,$(ENGINE))/6_final.gds
 $(eval $(call level,$(TOP),top,constraints/$(TOP).sdc,$(ENGINE),design.json))
 
 flow: views-engine views-top

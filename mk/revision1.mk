@@ -68,7 +68,7 @@ $(REVISION1_TIMING)/comparison.rpt: $(BUILD)/$(TOP)/revision1.done flow/scripts/
 	$(foreach corner,SS FF,TIMING_CORNER=$(corner) TIMING_DB=$(REVISION1_RESULTS)/6_final.odb \
 	  TIMING_SPEF=$(REVISION1_RESULTS)/6_final.spef TIMING_SDC=constraints/$(TOP).sdc \
 	  TIMING_MACRO_LIBS="$(subst CORNER,$(VIEW_NAME.$(corner)),$(VIEW_LIBS.$(TOP)))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TIMING_REPORT=$(REVISION1_TIMING)/final_timing_$(corner).rpt \
+	  TIMING_REPORT=$(REVISION1_TIMING)/final_timing_$(corner).rpt $(BRANCH_SETTINGS) \
 	  $(call layout_script,flow/scripts/final_timing.tcl,$(REVISION1_TIMING)/final_timing_$(corner).log)$(newline))
 	$(foreach corner,SS FF,$(foreach mode,func shift,\
 	  $(call revision1_timing,base,$(top_RESULTS),$(corner),$(mode))$(newline)\

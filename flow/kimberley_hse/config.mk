@@ -51,6 +51,19 @@ export SPARE_PITCH = 25
 export SCAN_CHAINS = $(foreach bit,0 1 2 3 4,clk $(shell expr 4 \* $(ENGINES) + $(bit))) ring_clk $(shell expr 4 \* $(ENGINES) + 5)
 
 # clock tree
+# the engines' clock is built ahead of the tree builder, from a root where 1.2's tree put its own
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_branch.tcl
+export CLOCK_ROOT_LOCATION = 95.688 156.6
+export ENGINE_BRANCH_Y = 156.6
+export ENGINE_BRANCH_BUFFER = BUFx12_ASAP7_75t_R
+export ENGINE_BRANCH_GATE = ICGx8DC_ASAP7_75t_L
+export ENGINE_BRANCH_RULE = CTS_NDR_0
+export CLOCK_DELAY_CELLS = $(foreach size,2 3 4 6f 8 12,$(foreach vt,R L,BUFx$(size)_ASAP7_75t_$(vt)))
+export ENGINE_CLOCK_FILE = $(ENGINE_VIEWS)/hse_engine_ss.clock
+# The flat check holds every register pair across an engine's pins within 22 ps, and the facing registers spread
+# up to 9 ps about their target, so an engine's mean gap may be 8 ps at either corner.
+export ENGINE_CLOCK_TOLERANCE = 8
+export BAND_CLOCK_TOLERANCE = 5
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
@@ -67,10 +80,3 @@ export ROUTED_HOLD_MARGIN = 5
 # sign-off's extraction read a long net 0.5% over its 320 ps slew limit where the flow's read it under
 export ROUTED_SLEW_MARGIN = 5
 export ECO_HOLD_MARGIN = 4.5
-export ENGINE_CLOCK_FILE = $(ENGINE_VIEWS)/hse_engine_ss.clock
-export ENGINE_CLOCK_GATE_CELLS = $(foreach size,2 3 4 5,$(foreach vt,R L,ICGx$(size)_ASAP7_75t_$(vt)))
-export ENGINE_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
-# The flat check holds every register pair across an engine's pins within 30 ps. The top's facing registers
-# spread up to 15 ps about their mean (t10 at FF), and the step estimates are 3 ps out, so an engine's mean gap
-# may be 12 ps.
-export ENGINE_CLOCK_TOLERANCE = 12

@@ -101,6 +101,31 @@ if {[llength $::memory_clock_buffers]} {
   source [file join [file dirname [info script]] memory_clocks.tcl]
 }
 
+# engine branch: the band's target, the facing registers' balance, and the branch kept from repair
+if {[info exists ::engine_branch_cells]} {
+  source [file join [file dirname [info script]] engine_clocks.tcl]
+
+  set tables [engine_clock_table]
+  target_clocks $block $tables
+  report_engine_branch $block $tables
+  set rule [$block findNonDefaultRule $::env(ENGINE_BRANCH_RULE)]
+  if {$rule eq "NULL"} {
+    utl::error FLW 973 "no non-default rule $::env(ENGINE_BRANCH_RULE) for the engine branch"
+  }
+  foreach inst [concat $::engine_branch_cells $::engine_facing_drivers] {
+    $inst setDoNotTouch 1
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+    if {[lsearch -exact $::engine_branch_nets $net] < 0} {
+      lappend ::engine_branch_nets $net
+    }
+  }
+  foreach net $::engine_branch_nets {
+    $net setNonDefaultRule $rule
+    $net setDoNotTouch 1
+  }
+  hold_delay_chains $block
+}
+
 # repair with SLVT, allowed only here
 unset_dont_use $::env(SLVT_CELLS)
 source $::env(REPAIR_OPTIONS_TCL)

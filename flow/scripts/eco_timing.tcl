@@ -64,8 +64,10 @@ if {$found != 1} {
 # port registers of each engine against the top's facing registers, at the slow corner
 if {$scene eq "slow"} {
   source [file join [file dirname [info script]] engine_clocks.tcl]
-  dict for {engine gap} [engine_clock_gaps $block [engine_clock_table]] {
-    puts $out [format "engine %s gap %.2f" [$engine getName] $gap]
+  set tables [engine_clock_table]
+  foreach engine [engines $block] {
+    set facing [lindex [arrival_spread [facing_registers $engine $::env(ENGINE_EDGE_DEPTH)] slow] 0]
+    puts $out [format "engine %s gap %.2f" [$engine getName] [expr {$facing - [engine_port_arrival $engine slow $tables]}]]
   }
 }
 close $out

@@ -24,5 +24,13 @@ read_spef $::env(TIMING_SPEF)
 set report [open $::env(TIMING_REPORT) w]
 puts $report [format "%s setup_worst_slack %.2f hold_worst_slack %.2f" $corner [worst_slack -max] [worst_slack -min]]
 close $report
+
+# the engine branch, where the level has one
+if {[[ord::get_db_block] findInst clkbuf_engines] ne "NULL"} {
+  source [file join [file dirname [info script]] engine_clocks.tcl]
+  set branch [open [file rootname $::env(TIMING_REPORT)]_branch.rpt w]
+  report_branch_corner [ord::get_db_block] [engine_clock_table] $branch
+  close $branch
+}
 report_checks -path_delay min -format full_clock_expanded >> $::env(TIMING_REPORT)
 report_checks -path_delay max -format full_clock_expanded >> $::env(TIMING_REPORT)

@@ -31,3 +31,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 lappend wiring -display_option {Nets/Power false} -display_option {Nets/Ground false}
 lappend wiring -display_option {{Heat Maps/Estimated Congestion (RUDY)} false}
 save_image -width 1200 {*}$wiring ${stem}_wires.png
+
+# clock nets alone, where the level has the engine branch
+if {[[ord::get_db_block] findNet clknet_engines] ne "NULL"} {
+  set clocks {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend clocks -display_option [list Layers/$layer true]
+  }
+  foreach kind {Signal Power Ground Reset {Tie off} Scan Analog} {
+    lappend clocks -display_option [list Nets/$kind false]
+  }
+  lappend clocks -display_option {{Heat Maps/Estimated Congestion (RUDY)} false}
+  save_image -width 1200 {*}$clocks ${stem}_clock.png
+}

@@ -110,10 +110,15 @@ if {[info exists ::env(ENGINE_CLOCK_FILE)]} {
   set table [engine_clock_table]
   set gaps [engine_clock_gaps $block $table]
   dict for {engine gap} $gaps {
-    utl::report [format "Engine %s: port registers %.1f ps before the top's facing registers" [$engine getName] $gap]
-    if {abs($gap) > $::env(ENGINE_CLOCK_TOLERANCE)} {
+    utl::report [format "Engine %s: facing registers %s after the port registers" [$engine getName] [format_gap $gap]]
+    if {[gap_excess $gap] > $::env(ENGINE_CLOCK_TOLERANCE)} {
       set unbalanced 1
     }
+  }
+  set band_gap [band_clock_gap $block $table]
+  utl::report [format "Band: registers %s after the engines' port registers" [format_gap $band_gap]]
+  if {[gap_excess $band_gap] > $::env(BAND_CLOCK_TOLERANCE)} {
+    set unbalanced 1
   }
 }
 
@@ -151,16 +156,23 @@ for {set round 1} {$unbalanced && $round <= 4} {incr round} {
   }
   make_room $block
   legalize_changed $block [lindex $before 0]
+  hold_delay_chains $block
   reroute_changed $block $before
   extract_routed routed_balanced
   set gaps [engine_clock_gaps $block $table]
   set unbalanced 0
   dict for {engine gap} $gaps {
-    utl::report [format "Engine %s: port registers %.1f ps before the top's facing registers, extracted in round %d" \
-      [$engine getName] $gap $round]
-    if {abs($gap) > $::env(ENGINE_CLOCK_TOLERANCE)} {
+    utl::report [format "Engine %s: facing registers %s after the port registers, extracted in round %d" \
+      [$engine getName] [format_gap $gap] $round]
+    if {[gap_excess $gap] > $::env(ENGINE_CLOCK_TOLERANCE)} {
       set unbalanced 1
     }
+  }
+  set band_gap [band_clock_gap $block $table]
+  utl::report [format "Band: registers %s after the engines' port registers, extracted in round %d" \
+    [format_gap $band_gap] $round]
+  if {[gap_excess $band_gap] > $::env(BAND_CLOCK_TOLERANCE)} {
+    set unbalanced 1
   }
   set misses [routed_misses]
 }
