@@ -177,6 +177,16 @@ for {set round 1} {$unbalanced && $round <= 4} {incr round} {
   set misses [routed_misses]
 }
 
+# The band's delay moves the register that the port budgets count from, so the constraints are read again after
+# a balancing step, as at the start, before setup and hold are repaired.
+if {$round > 1} {
+  source $::env(HSE_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(RESULTS_DIR)/routed_balanced.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/routed_balanced.spef
+  set misses [routed_misses]
+}
+
 # setup, hold and limits
 # The nets routed again after a repair read up to 2 ps apart from the estimate that chose it, so each round is
 # judged on a fresh extraction.
