@@ -58,6 +58,7 @@ export ENGINE_BRANCH_Y = 156.6
 export ENGINE_BRANCH_BUFFER = BUFx12_ASAP7_75t_R
 export ENGINE_BRANCH_GATE = ICGx8DC_ASAP7_75t_L
 export ENGINE_BRANCH_RULE = CTS_NDR_0
+export TOP_CLOCK_GATES_UNUSED = ICGx4* ICGx5* ICGx6* ICGx8*
 export CLOCK_DELAY_CELLS = $(foreach size,2 3 4 6f 8 12,$(foreach vt,R L,BUFx$(size)_ASAP7_75t_$(vt)))
 export ENGINE_CLOCK_FILE = $(ENGINE_VIEWS)/hse_engine_ss.clock
 # The flat check holds every register pair across an engine's pins within 22 ps, and the facing registers spread

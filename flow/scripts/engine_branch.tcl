@@ -191,8 +191,12 @@ foreach inst $::engine_branch_cells {
 utl::report "Engine branch: [llength $::engine_branch_cells] cells, $moved_registers facing registers and\
   $moved_gates facing clock gates on [llength $::engine_facing_drivers] facing drivers"
 
+# The tree builder sizes every clock gate on the nets that it is given, up to ICGx8DC when it may, which more than
+# doubled the top's clock power; the sizes that 1.2's tree gave most gates are the largest it may use here.
+set_dont_use $::env(TOP_CLOCK_GATES_UNUSED)
+
 # The tree builder takes the band from its own buffer and the facing registers from their drivers. Delay ahead of
 # the band's buffer and of each facing driver brings them to the engines' port registers after the tree.
 set ring_net [[$block findBTerm ring_clk] getNet]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -max_skew 10 \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets [lmap net [concat [list $band_net $ring_net] $::engine_facing_nets] {$net getName}]]

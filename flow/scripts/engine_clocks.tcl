@@ -259,10 +259,9 @@ proc tune_delay {block anchor prefix gap} {
   foreach object $held {
     $object setDoNotTouch 0
   }
-  # the chain's cells are held again only once they are legalized (hold_delay_chains)
+  # the chains and the branch's nets are held again only once they are legalized and routed (hold_delay_chains)
   set result [tune_delay_step $block $anchor $prefix $gap]
   $anchor setDoNotTouch 1
-  $source setDoNotTouch 1
   return $result
 }
 
@@ -270,6 +269,11 @@ proc hold_delay_chains {block} {
   foreach inst [$block getInsts] {
     if {[string match clkbuf_*_delay_* [$inst getName]]} {
       $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_(root|engines|engine_pair_\d+)$} [$net getName]]} {
+      $net setDoNotTouch 1
     }
   }
 }

@@ -151,13 +151,15 @@ for {set round 1} {$unbalanced && $round <= 4} {incr round} {
   set before [layout_state $block]
   global_route -start_incremental
   if {![balance_engine_clocks $block $table $gaps $round]} {
-    global_route -end_incremental
+    # steps that were tried and taken back still took the wires off the nets that they touched
+    reroute_changed $block $before
+    hold_delay_chains $block
     break
   }
   make_room $block
   legalize_changed $block [lindex $before 0]
-  hold_delay_chains $block
   reroute_changed $block $before
+  hold_delay_chains $block
   extract_routed routed_balanced
   set gaps [engine_clock_gaps $block $table]
   set unbalanced 0
