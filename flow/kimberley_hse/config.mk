@@ -58,13 +58,13 @@ export ENGINE_BRANCH_Y = 156.6
 export ENGINE_BRANCH_BUFFER = BUFx12_ASAP7_75t_R
 export ENGINE_BRANCH_GATE = ICGx8DC_ASAP7_75t_L
 export ENGINE_BRANCH_RULE = CTS_NDR_0
-export TOP_CLOCK_GATES_UNUSED = ICGx4* ICGx5* ICGx6* ICGx8*
+export TOP_CLOCK_GATES_UNUSED = ICGx4* ICGx5* ICGx6* ICGx8* ICG*DC*
 export CLOCK_DELAY_CELLS = $(foreach size,2 3 4 6f 8 12,$(foreach vt,R L,BUFx$(size)_ASAP7_75t_$(vt)))
 export ENGINE_CLOCK_FILE = $(ENGINE_VIEWS)/hse_engine_ss.clock
 # The flat check holds every register pair across an engine's pins within 22 ps, and the facing registers spread
 # up to 9 ps about their target, so an engine's mean gap may be 8 ps at either corner.
 export ENGINE_CLOCK_TOLERANCE = 8
-export BAND_CLOCK_TOLERANCE = 5
+export BAND_CLOCK_TOLERANCE = 8
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R

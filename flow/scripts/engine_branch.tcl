@@ -158,6 +158,17 @@ for {set pair 0} {$pair < [llength $engines] / 2} {incr pair} {
       if {$loads == [llength $registers] && [$gate_pin getNet] eq $band_net} {
         move_pin $gate_pin $facing_net
         incr moved_gates
+
+        # the tree builder leaves the gated net as it is, so the gate goes beside its registers, whose enable may
+        # come from across the band (an engine's configuration, taken at binding)
+        set sum_x 0
+        set sum_y 0
+        foreach register $registers {
+          lassign [$register getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        place_near $top_gate [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
       }
     }
   }
@@ -192,7 +203,7 @@ utl::report "Engine branch: [llength $::engine_branch_cells] cells, $moved_regis
   $moved_gates facing clock gates on [llength $::engine_facing_drivers] facing drivers"
 
 # The tree builder sizes every clock gate on the nets that it is given, up to ICGx8DC when it may, which more than
-# doubled the top's clock power; the sizes that 1.2's tree gave most gates are the largest it may use here.
+# doubled the top's clock area and power; it may use only the sizes that 1.2's tree gave most gates.
 set_dont_use $::env(TOP_CLOCK_GATES_UNUSED)
 
 # The tree builder takes the band from its own buffer and the facing registers from their drivers. Delay ahead of
