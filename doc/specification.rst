@@ -258,6 +258,17 @@ once more before its fan-out. Every flop has a synchronous reset or none, so
 every flop has a scan equivalent. What each reset alone does to the block and to
 its neighbours is given in Interface, Reset.
 
+``clk`` enters on the north edge and drives one root buffer. From its output an
+engine branch, built before the clock tree, reaches the four engines: a buffer
+centred on the engines' clock pins, one buffer per pair of engines, and each
+engine's clock gate beside its clock pin. Each pair buffer also drives one
+driver per engine for the top's registers that face that engine, so that an
+engine and its facing registers share their clock path down to the pair
+buffer. The rest of the band takes its own tree from the root. The band's tree
+and the facing registers' trees are delayed to the arrival at the engines' port
+registers, which is the engine's clock pin plus its own latency (Integration,
+Clocks and resets), within 8 ps at SS and FF.
+
 Enable registers are clock-gated by synthesis. In addition each engine's clock
 passes through its own ``hse_clock_gate`` (the kit's ``ICGx1``) at the top, which
 is enabled while the engine is bound or busy, while a record, load beat, credit
@@ -644,19 +655,24 @@ register strip or a hold-buffer channel.
    * - ``tiehi``, ``tielo``
      - ``TIEHIx1``, ``TIELOx1``
      - 1 each
-   * - ``flop``
-     - ``SDFHx1``
-     - 1
+   * - ``flop``, ``gate``, ``enable``
+     - ``SDFHx1``, ``ICGx1``, ``TIEHIx1``
+     - 1 each
 
 Instances are named ``spare_NN_KIND`` (``spare_NN_KIND_N`` where a group has two),
-with groups numbered west to east and south to north. A group is 1.487 um2, so
-the spares take 11.9 um2 of an engine and 32.7 um2 of the top. Every gate input
+with groups numbered west to east and south to north. A group is 1.793 um2, so
+the spares take 14.3 um2 of an engine and 39.4 um2 of the top. Every gate input
 is tied to its group's tie-low and every gate output is open, and the gates are
-dont_touch. The flop is a scan flop on the level's root ``clk`` net, so the
-clock tree takes it as a sink. Its data input is tied low and its scan enable is
-on ``scan_en``, and it is stitched into a chain like any other flop. An ECO that
-uses it rewires its data input and adds loads to its output, so the chain stays
-whole.
+dont_touch. The flop is a scan flop clocked through a clock gate of its own
+(``gate``), whose clock input is on the level's root ``clk`` net, whose enable
+is held high by the group's ``enable`` tie-high and whose test enable is on
+``scan_en``. The flop so stands at the depth of the gated leaves, and the clock
+tree takes the gate as a sink. Its data input is tied low and its scan enable
+is on ``scan_en``, and it is stitched into a chain like any other flop. An ECO
+that uses it rewires its data input and adds loads to its output, so the chain
+stays whole. An ECO that needs a register with an enable may move the gate's
+enable from the tie-high to the functional enable instead of building a
+multiplexer.
 
 The content follows from the two kinds of change that the spares must carry.
 The first change, revision 1 below, needs an eight-bit address compare ORed

@@ -484,6 +484,66 @@ estimate.
      - 0
      - 4,393
      - Spare cells
+   * - e21
+     - ``hse_engine``
+     - views
+     - +18.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,738
+     - Engine straps
+   * - e22
+     - ``hse_engine``
+     - views
+     - +14.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,724
+     - Spare cells
+   * - t26
+     - ``kimberley_hse``
+     - views
+     - +40.8
+     - 0
+     - +5.1
+     - 14
+     - 0
+     - 4,339
+     - Strip registers without load multiplexers
+   * - t27
+     - ``kimberley_hse``
+     - views
+     - +26.0
+     - 0
+     - +5.3
+     - 11
+     - 0
+     - 4,698
+     - Engine clock branch
+   * - t28
+     - ``kimberley_hse``
+     - views
+     - +26.5
+     - 0
+     - +5.1
+     - 11
+     - 0
+     - 4,646
+     - Engine clock branch
+   * - t29
+     - ``kimberley_hse``
+     - views
+     - +61.5
+     - 0
+     - +5.1
+     - 4
+     - 0
+     - 4,316
+     - Engine clock branch
 
 Slack of the same runs at the earlier stages, against the target of -45 ps
 before routing:
@@ -581,6 +641,15 @@ and its timing-ECO round stopped on legalization, so neither was kept. e20
 reaches the same aim by threshold-voltage swaps in place after the routed
 repair, and t25 is the top laid out again on its views; e20 with t25 and
 revision 1 on t25 are the release's layouts (Spare cells).
+
+e21, e22 and t26 to t28 are release 1.3's layouts. e21 has the engine's M5
+straps set against the global router's columns and each spare flop behind a
+gate of its own, and e22 adds leaf clusters up to 80 um across. t26 is the top
+with the strip registers' change on e20's views, laid out for that record
+alone. t27 to t29 have the designed engine clock branch on e22's views. t27's
+tree builder sized every top clock gate to ``ICGx8DC``, t28 allowed it gates up
+to ``ICGx3`` and t29 without the ``DC`` gates, with each facing gate beside its
+registers. e22 with t29 and revision 1 on t29 are the release's layouts.
 
 e13 to e16 and t15 to t19 are release 1.1's layouts, on six or eight threads
 (e12, the memory clocks with the engine's margin after routing at 3 ps, gave

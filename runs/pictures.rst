@@ -1,9 +1,10 @@
 Pictures
 ========
 
-The pictures in ``images/`` are the flow's own, drawn from the DEF of run e19
-(engine, whose placement and global route e20 keeps) and run t25 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
-pixels with ``convert -resize 600x600``. Congestion is the global router's
+The pictures in ``images/`` are the flow's own, drawn from the DEF of run e22
+(engine) and run t29 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
+pixels with ``convert -resize 600x600``. The picture of the top's clock branch
+is drawn from t29's final GDS and DEF by ``scripts/layout_picture.py --clock``. Congestion is the global router's
 usage per tile, from blue (free) to red (full).
 
 .. list-table::
@@ -22,6 +23,11 @@ usage per tile, from blue (free) to red (full).
      - the top after placement: the north band above the four engine slots, with
        its two lines of spare groups
    * - ``kimberley_hse_3_place_congestion.png``, ``kimberley_hse_5_route_congestion.png``
-     - the top's congestion; the red line lies just above the 14 um register
-       strips over the engines, where the band's logic meets the strips' fence and
-       the last global-route overflows stand
+     - the top's congestion; the red line lies in and just above the 14 um
+       register strips over the engines, where the shared record and read-data
+       buses run along the strips and the last global-route overflows stand
+   * - ``kimberley_hse_clock_branch.png``
+     - the engine branch's routed wires in red over the top: the root below the
+       clock pin, the centre buffer, the two pair buffers each with its engines'
+       gates at the west ends of the engines, and the facing drivers' nets into
+       the strips

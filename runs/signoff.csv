@@ -4,55 +4,55 @@ hse_engine,bench_first_symbol_cycles,7
 hse_engine,bench_line_buffer_stall_cycles,462
 hse_engine,bench_sym_per_kcycle,1999
 hse_engine,bench_unequal_sym_per_kcycle,796
-hse_engine,cell_area_um2,2727.28
+hse_engine,cell_area_um2,2723.62
 hse_engine,core_area_um2,9599.71
 hse_engine,die_area_um2,9825.75
 hse_engine,excepted_endpoints,0
 hse_engine,exceptions,2
-hse_engine,hold_slack_ns,0.005674
+hse_engine,hold_slack_ns,0.005794
 hse_engine,period_ns,0.909
-hse_engine,power_mw,20.8616
-hse_engine,setup_slack_ns,0.020018
+hse_engine,power_mw,20.7783
+hse_engine,setup_slack_ns,0.021769
 hse_engine,synth_cells,15033
 hse_engine,timed_endpoints,17462
-hse_engine,wire_length_um,127293
+hse_engine,wire_length_um,125818
 kimberley_hse,bench_engines,4
 kimberley_hse,bench_first_symbol_cycles,7
 kimberley_hse,bench_line_buffer_stall_cycles,462
 kimberley_hse,bench_sym_per_kcycle,1999
 kimberley_hse,bench_unequal_sym_per_kcycle,796
-kimberley_hse,cell_area_um2,4392.57
+kimberley_hse,cell_area_um2,4316.37
 kimberley_hse,core_area_um2,12395.6
 kimberley_hse,die_area_um2,52940.1
 kimberley_hse,die_aspect,1.50778
 kimberley_hse,excepted_endpoints,192
 kimberley_hse,exceptions,6
-kimberley_hse,hold_slack_ns,0.004375
+kimberley_hse,hold_slack_ns,0.004775
 kimberley_hse,max_delays_ns,0.909
 kimberley_hse,period_ns,0.909
-kimberley_hse,power_mw,90.1905
-kimberley_hse,setup_slack_ns,0.051632
+kimberley_hse,power_mw,90.3922
+kimberley_hse,setup_slack_ns,0.066712
 kimberley_hse,sym_per_kcycle_per_engine,499.75
-kimberley_hse,synth_cells,18786
-kimberley_hse,timed_endpoints,35074
-kimberley_hse,wire_length_um,322887
+kimberley_hse,synth_cells,17646
+kimberley_hse,timed_endpoints,35122
+kimberley_hse,wire_length_um,303960
 kimberley_hse_eco1,bench_engines,4
 kimberley_hse_eco1,bench_first_symbol_cycles,7
 kimberley_hse_eco1,bench_line_buffer_stall_cycles,462
 kimberley_hse_eco1,bench_sym_per_kcycle,1999
 kimberley_hse_eco1,bench_unequal_sym_per_kcycle,796
-kimberley_hse_eco1,cell_area_um2,4392.57
+kimberley_hse_eco1,cell_area_um2,4316.37
 kimberley_hse_eco1,core_area_um2,12395.6
 kimberley_hse_eco1,die_area_um2,52940.1
 kimberley_hse_eco1,die_aspect,1.50778
 kimberley_hse_eco1,excepted_endpoints,192
 kimberley_hse_eco1,exceptions,6
-kimberley_hse_eco1,hold_slack_ns,0.004389
+kimberley_hse_eco1,hold_slack_ns,0.004773
 kimberley_hse_eco1,max_delays_ns,0.909
 kimberley_hse_eco1,period_ns,0.909
-kimberley_hse_eco1,power_mw,90.1908
-kimberley_hse_eco1,setup_slack_ns,0.051147
+kimberley_hse_eco1,power_mw,90.3924
+kimberley_hse_eco1,setup_slack_ns,0.0667
 kimberley_hse_eco1,sym_per_kcycle_per_engine,499.75
-kimberley_hse_eco1,synth_cells,18886
-kimberley_hse_eco1,timed_endpoints,35074
-kimberley_hse_eco1,wire_length_um,323049
+kimberley_hse_eco1,synth_cells,17647
+kimberley_hse_eco1,timed_endpoints,35122
+kimberley_hse_eco1,wire_length_um,304129

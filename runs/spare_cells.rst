@@ -493,3 +493,182 @@ Flat timing of e20 with t25 reads setup +13.2 ps (func at SS, engine 0's
 ``rd_out[43]`` into ``u_cdf.cod_fl3[9]``), hold +5.2 ps (func at FF) and
 boundary skew 28.1 ps within 30, so the pending row was removed. Sign-off reads
 the engine at +20.0 ps (e20-s1) and the top at +51.6 ps (t25-s1).
+
+Spare flops at the gated depth
+------------------------------
+
+From release 1.3 each spare flop is clocked through a clock gate of its own,
+at the depth of the gated leaves, as every other flop of the engine that sits
+behind a gate. The gate (``spare_NN_gate``, ``ICGx1_ASAP7_75t_R``) takes the
+root clock, its enable is held high by a tie-high of its own
+(``spare_NN_enable`` on net ``spare_NN_high``), its test enable is on
+``scan_en``, and its output (``spare_NN_clock``) drives the flop alone. No gate
+is shared by the spares of a region, since a shared gate would be a branch
+across the level. ``spare_flops.tcl`` places the four cells side by side in one
+row (tie-high, gate, flop, tie-low) and holds them through global placement.
+``spare_gates.tcl`` frees them with the rest of the group. The gate is not
+dont_touch, for the same reason as the flop, and the tie-high is. A group now
+holds 16 cells and 1.793 um2.
+
+.. list-table:: Cells added to each group
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - area (um2)
+   * - ``spare_NN_gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - 0.262
+   * - ``spare_NN_enable``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 0.044
+
+The kit's clock gate has an unconditional arc from CLK to GCLK and a falling
+arc under the condition ``ENA + !ENA * SE``. With the enable tied high that
+condition is always true, and OpenSTA then disables the unconditional arc
+(``report_disabled_edges`` reads ``CLK GCLK constant ENA=1``), so only the
+falling edge passes and a rising-edge flop behind the gate is unclocked. The
+flow's own timer keeps the unconditional arc, so the flop is timed with the
+tie-high as it is: on e21 the worst hold at FF is the scan link from
+``spare_05_flop``, launched through ``spare_05_gate`` (+6.08 ps). Sign-off
+times the gate from a copy of the Liberty without that condition. Because a
+change of timer would leave the scan links untimed and without hold repair,
+``spare_gates.tcl`` stops the flow (FLW-968) unless every spare flop's scan
+input has a timed path. It was seen to stop on a placed e21 whose
+``spare_03_gate`` had its clock pin left open.
+
+The chains are stitched by location as before (four chains of 959 flops, the
+spare flops among them). An ECO that uses a spare flop leaves its gate enabled
+and rewires the data input and the output, as in release 1.2. An ECO that needs
+a register with an enable may instead move the gate's enable from
+``spare_NN_high`` to the functional enable, which gives a loadable register
+without a multiplexer. The test enable stays on ``scan_en``, so the chain
+still shifts. In either case nothing else is connected to the gate's output.
+
+Tree buffers
+------------
+
+Moving the spare flops behind gates does not bring the engine's tree back to
+release 1.1's size. The tree builder takes the same number of loads either way
+(a spare flop's clock pin becomes its gate's), and the leaves that it builds
+follow the placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sinks
+     - tree buffers
+     - leaf buffers
+     - skew, slowest register slew (ps)
+   * - release 1.1 (e16), rebuilt from 477c898 with the tools of 1.2
+     - 3,828
+     - 73
+     - 60
+     - 11.3, 45.2
+   * - release 1.2 (e20), spare flops on the root
+     - 3,836
+     - 119
+     - 103
+     - 12.0, 45.6
+   * - e21, spare flops behind their gates
+     - 3,836
+     - 105
+     - 94
+     - 19.3, 37.7
+   * - e21's placement, spare flops and gates taken off the clock
+     - 3,828
+     - 116
+     - 104
+     - 13.5, 37.9
+   * - e22, e21 with leaf clusters up to 80 um across
+     - 3,836
+     - 89
+     - 75
+     - 13.1, 46.4
+
+The rebuild of release 1.1 reproduces its 73 buffers, and with the same
+netlist the only difference of its placement is the spare cells. Taking the
+spares off the clock on e21's placement gives more buffers, not fewer, so the
+count follows where the placement puts the other cells, not the depth of the
+spare flops. The tree builder's leaves on e16 drove more loads each, at a
+slowest register slew above its aim of 37.5 ps. The tree builder fills a leaf
+up to its load limit of 64 pins or a span, and on e21 the span bounded most
+leaves: e16's 60 leaves drove 64 pins each, e21's 94 drove 41 on average. With
+the span raised to 80 um (``-sink_clustering_max_diameter``, e22) the leaves
+grew to 51 pins and the tree to 89 buffers, at a slowest register slew of
+46.4 ps, as on e16. A span of 150 um gave the same tree, and an aim of 45 ps for
+the register slew (``-max_slew``) gave 119 buffers. The target of 73 buffers
+within 5 is missed by 11, and what limits the last leaves was not traced.
+
+Power and area
+--------------
+
+Sign-off's power (``signoff run signoff/hse_engine.toml --only power,ir``) and
+the final DEF, classed by ``scripts/cell_classes.py`` with the kit's LEFs and
+the power check's ``instances.tsv``. Release 1.1's figures are those of 1.2
+less the differences in the table above. The hold report was not run on e21,
+so hold buffers stand with the other logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.1 (e16) power (mW), area (um2)
+     - 1.2 (e20)
+     - e21
+     - e21 against 1.1
+   * - spare cells
+     - 0, 0
+     - 0.010, 11.90
+     - 0.020, 14.35
+     - +0.020, +14.35
+   * - clock tree (tree buffers and clock gates)
+     - 1.569, 134.25 (506 cells)
+     - 1.715, 141.05 (552)
+     - 1.688, 142.49 (540)
+     - +0.119, +8.24
+   * - hold buffers, other logic and flops
+     - 2.458, 2,575.0
+     - 2.467, 2,574.3
+     - 2.472, 2,581.6
+     - +0.014, +6.6
+   * - total
+     - 20.697, 2,709.3
+     - 20.862, 2,727.3
+     - 20.846, 2,738.4
+     - +0.149, +29.1
+
+On e22, the engine of release 1.3 (e22-s1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - e22 power (mW), area (um2)
+     - e22 against 1.1
+   * - spare cells
+     - 0.020, 14.35
+     - +0.020, +14.35
+   * - clock tree
+     - 1.639, 136.94 (521 cells)
+     - +0.070, +2.69
+   * - hold buffers, other logic and flops
+     - 2.451, 2,572.3
+     - -0.007, -2.7
+   * - memories
+     - 16.668
+     - -0.002
+   * - total
+     - 20.778, 2,723.6
+     - +0.081, +14.3
+
+The engine's cell area differs from 1.1's by the spares alone (+14.3 um2 for
++14.35), and its power by the spares and 0.070 mW in the clock tree, whose 16
+buffers more than 1.1's stay.
+
+The gates and their tie-highs add 2.45 um2 and 0.010 mW to the spares. The
+tree's 424 functional gates were sized up more by repair on e21 (119.9 um2
+against 117.9 on e20), so the tree's area rose although the tree builder made
+14 buffers fewer. The engine's power and area therefore still differ from 1.1's
+by more than the spares.
