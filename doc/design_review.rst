@@ -187,12 +187,12 @@ low where it touches only how the files read.
    * - V12
      - The first global route of e16 ended 2 tracks over the reserve between the CDF banks, where e11 ended at 0, and t19 ended 10 over beside engine 1's register strip, where t14 ended at 3. The flow's own rule is no overflow before detailed routing.
      - medium
-     - Causes read from the congestion maps and the nets on the edges. In the engine, the columns that hold a pair of M5 straps keep one or two M5 tracks where the channel's vertical demand peaks at 72 to 79%. At the top, the strip registers' own load multiplexers and inverters stand on the rows just above the strips' fence, where the band's buses run. Neither was cured: changes of the reserve scattered between 0 and 3 tracks, the logic taken into the strips gave 28 tracks, and strips of 16 um gave 5 at a cost of 50 ps of setup. Both rows stay in the pending list with the figures of each layout.
+     - Causes read from the congestion maps and the nets on the edges. In the engine, the columns that hold a pair of M5 straps keep one or two M5 tracks where the channel's vertical demand peaks at 72 to 79%. At the top, the strip registers' own load multiplexers and inverters stand on the rows just above the strips' fence, where the band's buses run. Neither was cured in release 1.2: changes of the reserve scattered between 0 and 3 tracks, the logic taken into the strips gave 28 tracks, and strips of 16 um gave 5 at a cost of 50 ps of setup. In release 1.3 the engine's M5 pairs are centred on the router's column boundaries, and the engine's first route ends with no overflow (e21, e22), so its row is removed. At the top the strip registers lost their load multiplexers, and the first route of t27 still ends 11 tracks over, on the shared buses' repair buffers along the strips; that row stays.
      - The first global route of every layout in the runs table, and the run record Overflow and engine clock balance.
    * - V13
      - Engine 3's port registers were clocked 16.3 ps after the top's facing registers, against the flow's balancing tolerance of 8 ps, and no balancing step closed it.
      - medium
-     - Cause: engine 3's clock gate hangs on a second-level tree buffer that also drives register subtrees, 48 um away, and is the tree's farthest sink (123 um from the root), so it is 11 ps later than engine 2 on the same buffer, and no step moves a gate by less than a whole level (45 ps). A branch of its own from the tree's entry closed it to 6.3 ps but took the top's sign-off hold from +4.5 to +2.3 ps, so it was not kept. The tolerance is 12 ps, from the flat check's 30 ps less the facing registers' spread of up to 15 ps and 3 ps of estimate error. On the release's top, t25, engines 0 and 3 stand 12.8 and 17.4 ps late for the same cause, over the tolerance, and the flat boundary skew reads 28.1 ps within 30; the balance is listed as missed.
+     - Cause: engine 3's clock gate hangs on a second-level tree buffer that also drives register subtrees, 48 um away, and is the tree's farthest sink (123 um from the root), so it is 11 ps later than engine 2 on the same buffer, and no step moves a gate by less than a whole level (45 ps). A branch of its own from the tree's entry closed it to 6.3 ps but took the top's sign-off hold from +4.5 to +2.3 ps, so it was not kept. The tolerance is 12 ps, from the flat check's 30 ps less the facing registers' spread of up to 15 ps and 3 ps of estimate error. On the release's top, t25, engines 0 and 3 stand 12.8 and 17.4 ps late for the same cause, over the tolerance, and the flat boundary skew reads 28.1 ps within 30; the balance is listed as missed. From release 1.3 the engines' clock is a designed branch, and every engine's gap on t27 is within 6 ps at SS and FF with the tolerance back at 8 ps (run record Engine clock branch).
      - The flow's engine clock record in the route log of every top layout, and the flat check (own checks).
    * - V14
      - The top's timing-ECO round repaired nothing but took the fillers out and put them back, so its database differed from the base that sign-off read.
@@ -209,6 +209,16 @@ low where it touches only how the files read.
      - high
      - Spare groups at both levels, and revision 1 of the top made in metal alone (Specification, Spare cells and Revision 1).
      - The sign-off run of ``kimberley_hse_eco1`` with its ``[frozen]`` table, and the run records Spare cells and Revision 1 as a metal-only ECO.
+   * - V17
+     - The engine's eight spare flops stood on the root clock net beside the gated leaves, and the tree builder took 119 buffers for 3,836 sinks where release 1.1 took 73 for 3,828, so the engine's power rose 0.146 mW and its area 6.8 um2 beyond the spares.
+     - medium
+     - Each spare flop is clocked through a clock gate of its own, held enabled, with its test enable on ``scan_en``, beside it in its group. That alone gave 105 buffers: the count follows the placement, whose spare groups left the tree builder's leaves bounded by their span rather than their load. Leaf clusters up to 80 um across gave 89 buffers. The engine's cell area now differs from 1.1's by the spares alone, and its power by the spares and 0.070 mW in the tree; the 73 within 5 is missed.
+     - The tree's buffer count in the clock-tree log of every engine layout, and power and area by class (``scripts/cell_classes.py``) on the engine's sign-off run; run record Spare cells.
+   * - V18
+     - The flat session added the timer's term for inputs that switch together to two full adders of engine 0 (15.8 ps) and the engine's own session, and sign-off's, did not, while the reason was not known.
+     - medium
+     - Traced: the term is on in every session, and the timer picks the gates that take it from the instance name and the case analysis. The engine read alone under the name ``engine_slot[0].u_engine`` takes it on the same two adders, and the flat session with engine 0 renamed does not. Since no engine-level session can reproduce it, the engine's routed setup keeps its aim of 18 ps past zero, 2 ps over the largest flat-only figure on e20 (16.0 ps).
+     - ``make own-two-sessions`` (the same path in four sessions), and the flat check; run record Two timing sessions on one engine path.
 
 Review of the ECO plan
 ----------------------
@@ -251,6 +261,48 @@ work began.
      - high
      - Each group's spare is a scan flop created before stitching, on the root ``clk`` net, with its data input tied low and its scan enable on ``scan_en``, stitched into a chain.
      - The floorplan check's chains (engine 4 of 959, top 1,492 x 4 and 1,493) and the scan shift simulation through every chain.
+
+Review of the clock plan
+------------------------
+
+The plan for the engines' clock branch, the spare flops' clock and the band's
+boundary was read against the requirements, the records of release 1.2 and the
+flow's scripts before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - A branch buffer on the clock port's net, 50 to 70 um from the pin, made the root 3.0 ps later at SS on t20 and took ``mi_valid`` to ``u_dist.skid_valid`` from +4.5 to +2.3 ps of sign-off hold at FF.
+     - high
+     - One root buffer, where 1.2's tree put its own, is the port net's only load, and the band's tree and the engine branch both start at its output. Every top register aims at the engines' port registers, so the budgets' reference stays with them.
+     - Sign-off hold at FF and the input-port hold buffers of each top layout against t25 (``make hold-report``); run record Engine clock branch.
+   * - C2
+     - With the branches meeting only at the root, each engine lost the clock path that it shared with its facing registers, about 4 ps of common-path credit at FF on every boundary pair.
+     - high
+     - Each pair buffer drives its engines' gates and a facing driver per engine beside it, so that an engine and its facing registers share the path down to the pair buffer.
+     - Flat hold at FF in both modes on the boundary pairs (own checks).
+   * - C3
+     - A boundary skew of 20 ps cannot be met with a tolerance of 8 ps read at SS only, when the facing registers spread up to 15.2 ps about their mean.
+     - medium
+     - The gap is read at SS and FF, each with the engine's port-latency table of that corner, the tolerance is 8 ps at both, and the skew bound is 22 ps. The spread aimed at is 9 ps.
+     - The gaps in the route log and the final reports of each top layout, and the flat boundary skew in both modes (own checks).
+   * - C4
+     - The routed balancing acted on the engine side, which would break a mirrored branch or find nothing to do once the branch is kept from edits.
+     - medium
+     - The routed balancing changes only the delay ahead of a facing driver or the band's buffer, and the branch's cells and nets are dont_touch.
+     - The routed repair's balancing lines in the route log of each top layout.
+   * - C5
+     - Strip registers that load every cycle from a bus that all engines share switch every engine's port pins and input wires for every engine's traffic, and one gate shared by a region's spare flops is a branch across the engine.
+     - medium
+     - Shared-bus and must-hold strip registers are enable flops behind clock gates, only registers fed from their own engine load every cycle, and each spare flop has a gate of its own.
+     - Power by class at both levels against release 1.2 (``scripts/cell_classes.py`` on the sign-off runs); run records Strip registers without load multiplexers and Spare cells.
 
 Release 1.1 targets
 -------------------
@@ -358,3 +410,57 @@ meets it or the reason it is missed.
    * - CI with the ECO stage and its equivalence check
      - 15 of 15 on a clean clone of 9d96620, empty home folder, 24 minutes (and on bcfe637 and a1236ce, the layouts before)
      - ``.ci/run``
+
+Release 1.3 targets
+-------------------
+
+The targets of release 1.3, which designs the engines' clock branch, clocks the
+spare flops at the gated depth and takes the first global route's overflow on
+at its causes, each with the run that meets it or the reason it is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - result on e22 with t29 and revision 1
+     - run, or reason
+   * - V13, C1 to C4: the engine branch built before the tree, each engine's mean gap within 8 ps at SS and FF
+     - SS +3.0, -2.3, +1.3, -7.4 ps; FF -3.4, -4.0, -4.3, -6.5 ps; engine clock pins within 1.0 ps at SS
+     - ``final_timing_SS_branch.rpt`` and ``final_timing_FF_branch.rpt`` of t29; run record Engine clock branch
+   * - C3: facing registers within 9 ps of their engine's port registers
+     - -14.5 to +7.0 ps over the four engines and both corners
+     - missed: the tree builder's own skew inside a facing tree, 5 to 20 ps, which the delay ahead of a driver moves as a whole; run record Engine clock branch
+   * - C3: flat boundary skew at most 22 ps in both modes at SS and FF
+     - 15.3 ps at most (func at SS)
+     - own checks
+   * - C1: sign-off hold at least +3 ps at SS and FF at both levels and on revision 1, input-port hold buffers at most 1,137
+     - engine +5.8, top +4.8, revision 1 +4.8 ps; 901 input-port hold buffers
+     - e22-s2, t29-s1, t29r1-s1, ``make hold-report``
+   * - C2: flat hold at FF on the boundary pairs
+     - flat hold +5.1 ps at FF, the worst inside the band; every boundary pair within 15.3 ps
+     - own checks
+   * - C4: routed balancing on the band side only
+     - t29's routed repair added a cell ahead of engine 2's facing driver and swapped one of the band's; the branch's cells and nets are dont_touch
+     - the route log of t29
+   * - V17: spare flops at the gated depth, the engine's tree at 1.1's 73 buffers within 5
+     - every spare flop behind a gate of its own; 89 tree buffers
+     - missed after two attempts (105 with the gates, 89 with leaf clusters up to 80 um); run record Spare cells
+   * - V17, C5: power and area by class against 1.1 (engine) and 1.2 (top)
+     - engine area +14.3 um2 for the spares' 14.35, power +0.081 mW (spares 0.020, tree 0.070); top 90.392 mW against 90.191, own cells 7.279 against 6.744 mW (clock tree +0.699 mW)
+     - e22-s2, t29-s1, ``scripts/cell_classes.py``; the engine's power and the top's clock tree stay above their aim
+   * - V12, C5: strip registers without load multiplexers, the testbench unchanged
+     - 808 multiplexers and inverters gone; bench, mutants (28 of 30, 19 of 20) and coverage (100%) as before
+     - run record Strip registers without load multiplexers
+   * - V12: 0 tracks over after the first global route at both levels
+     - engine 0 (8 on e20), top 4 (9 on t25)
+     - the engine's row is removed; the top's stays pending, on the shared buses along the strips of engines 1 and 2 (run records Engine straps and Strip registers without load multiplexers)
+   * - V18: the two sessions' term traced, the engine's setup aim set from it
+     - the timer picks the gates for its joint-input term by instance name and case analysis; the aim stays 18 ps
+     - ``make own-two-sessions``; run record Two timing sessions on one engine path
+   * - revision 1 made again on the new base
+     - 23 pins reconnected, no cell added, removed, moved or resized; patches unchanged
+     - ``make revision1``, t29r1-s1
+   * - every target of 1.2 held
+     - as in the README's table of release 1.3
+     - the release run and the own checks

@@ -1065,6 +1065,96 @@ from the workload at TT.
      - 90.19
      - 29 min
      - Revision 1 as a metal-only ECO
+   * - e22-s1
+     - ``hse_engine``
+     - PASS
+     - 
+     - +21.8
+     - +5.8
+     - 20.78
+     - 12 min
+     - Spare cells
+   * - t27-s1
+     - ``kimberley_hse``
+     - PARTIAL (``--only``)
+     - 
+     - +33.0
+     - +3.3
+     - 93.37
+     - 8 min
+     - Engine clock branch
+   * - t27r1-s1
+     - ``kimberley_hse_eco1``
+     - PARTIAL (``--only``)
+     - 
+     - +33.0
+     - +3.3
+     - 93.37
+     - 8 min
+     - Engine clock branch
+   * - t28-s1
+     - ``kimberley_hse``
+     - FAIL (``--only``)
+     - ``clocks`` (98 ps clock slew at TT at engine 3's configuration registers, against 60), ``levels`` (the engine's GDS written again after e22-s1)
+     - +28.4
+     - +3.5
+     - not recorded
+     - 9 min
+     - Engine clock branch
+   * - e22-s2
+     - ``hse_engine``
+     - PASS
+     - 
+     - +21.8
+     - +5.8
+     - 20.78
+     - 12 min
+     - Spare cells
+   * - t29-s1
+     - ``kimberley_hse``
+     - PARTIAL (``--only``)
+     - 
+     - +66.7
+     - +4.8
+     - 90.39
+     - 9 min
+     - Engine clock branch
+   * - t29r1-s1
+     - ``kimberley_hse_eco1``
+     - PARTIAL (``--only``)
+     - 
+     - +66.7
+     - +4.8
+     - 90.39
+     - 9 min
+     - Revision 1 as a metal-only ECO
+   * - e22-r1
+     - ``hse_engine``
+     - PASS (release)
+     - 
+     - +21.8
+     - +5.8
+     - 20.78
+     - 12 min
+     - Spare cells
+   * - t29-r1
+     - ``kimberley_hse``
+     - PASS (release)
+     - 
+     - +66.7
+     - +4.8
+     - 90.39
+     - 28 min
+     - Engine clock branch
+   * - t29r1-r1
+     - ``kimberley_hse_eco1``
+     - PASS (release)
+     - 
+     - +66.7
+     - +4.8
+     - 90.39
+     - 27 min
+     - Revision 1 as a metal-only ECO
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -1144,6 +1234,21 @@ NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean checkout of commit 9d96620
 beside the locked limits, with eight sign-off jobs, which took 85 minutes
 with its flow, ECO round, revision 1 and own checks; their wall times give the
 longest check of each run. All three passed (28, 30 and 32 checks), each record check within its 2% of the figures of record, and the own checks passed 7 of 7: the scan shift through all 22 chains, flat timing (setup +13.2 ps, hold +5.2 ps, boundary skew 28.1 ps), the clock trees, the drop (0.120% and 0.628%) and the 28 failure cases.
+
+Release 1.3's sign-off runs judge e22 with t27 to t29. e22-s1 and e22-s2 are
+whole runs with ``--record`` of the same engine, the second after the engine
+was written again by a flow run whose changes did not touch it, since the top's
+``levels`` check wants the engine's GDS judged by a run of its own (t28-s1
+failed it). t27-s1 to t29r1-s1 ran side by side with ``--record`` and the checks
+that give the recorded figures, with ``clocks`` and ``electrical`` added; t28-s1
+also failed ``clocks`` on a clock slew of 98 ps at TT at the two configuration
+registers of engine 3, whose gate stood far from them, which t29 mends. e22-r1,
+t29-r1 and t29r1-r1 are the sign-off steps of one ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release`` from a clean checkout of commit c31c169, which took 83
+minutes with its flow, ECO round, revision 1 and own checks; their wall times
+give the longest check of each run. All three passed (28, 30 and 32 checks),
+each record check within its 2% of the figures of record, and the own checks
+passed 7 of 7.
 
 Hand-off runs
 -------------

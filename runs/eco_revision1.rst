@@ -227,6 +227,45 @@ with ``--record`` and the checks that give them: frozen 6 of 6, goals 11 of 11
 SS and hold +4.4 ps at FF. t25r1-r1 is the whole run with ``--release`` in the
 release's ``make signoff``: SIGNOFF PASS, 32 checks, frozen 6 of 6, goals 11 of 11, faults 3 of 3 and record 22 of 22.
 
+Revision 1 on t29
+-----------------
+
+Release 1.3 makes revision 1 again by the same stage on t29, the base with the
+designed engine clock and the strip registers' change, with
+``signoff/kimberley_hse_eco1.toml`` unchanged. The patches in ``eco/`` apply to
+the new RTL without offset, since the strip registers' change lies outside
+their context, so none was regenerated. The script's queries found the read
+path's terms that it reuses (``_01509_``, ``_01510_``, ``_11191_``,
+``_11192_``, ``_11308_`` and ``_11324_`` in the new synthesis) and the tie-low
+cells of ``cdf_arid[3]`` and ``cdf_awid[3]``, and it reconnected 23 pins on
+group 12 and two inverters of groups 17 and 18, with no cell added, removed,
+moved or resized (72,025 cells in both). Its timing against the base
+(``make revision1-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - base setup (ps)
+     - revision 1 setup
+     - base hold
+     - revision 1 hold
+   * - SS
+     - +61.52
+     - +61.52
+     - +21.30
+     - +22.70
+   * - FF
+     - +211.11
+     - +210.49
+     - +5.12
+     - +4.83
+
+The engines' clock gaps are unchanged, and no hold miss is found at FF. Run
+t29r1-s1 wrote revision 1's figures with ``--record`` and the checks that give
+them: frozen 6 of 6, goals 11 of 11, setup +66.7 ps at SS and hold +4.8 ps at
+FF. The release's whole run with ``--release`` is t29r1-r1.
+
 Times
 -----
 

@@ -56,7 +56,7 @@ timing view's table at the pin's slew (``hse_engine_ss.clock`` and
 ``hse_engine_ff.clock``). The facing registers of each engine aim at their own
 engine, the band at the four engines' mean. After routing the same step runs
 on the extracted layout for any engine over ``ENGINE_CLOCK_TOLERANCE`` (8 ps)
-or a band over ``BAND_CLOCK_TOLERANCE`` (5 ps) at either corner (C3, C4). It
+or a band over ``BAND_CLOCK_TOLERANCE`` (8 ps) at either corner (C3, C4). It
 acts only on the band side.
 
 On t29, the release's top, the placed layout took three or four cells ahead of

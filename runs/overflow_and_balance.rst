@@ -454,3 +454,19 @@ Not run or not met
   changes nothing at either level, and its output equals the base's.
 - Whole sign-off, the hand-off views' model check and the scan shift
   simulation were not run on t20.
+
+Release 1.3
+-----------
+
+The causes found above were taken on in release 1.3. The engine's M5 pairs are
+centred on the global router's column boundaries, and the first global route
+of e21 and e22 ends with no edge over (Engine straps), so the engine's pending
+row is removed. The strip registers lost their load multiplexers and feedback
+inverters (Strip registers without load multiplexers): on t26, with the clock
+of release 1.2, the first route ended 14 tracks over, on the repair buffers of
+the shared buses that now run along the strips, and on t29, with the designed
+engine clock and each facing gate beside its registers, 4 over, in and above
+the strips of engines 1 and 2. The top's row stays. The engines' clock is now a
+branch designed before the tree builder runs (Engine clock branch), and on t29
+every engine's mean gap is within 7.4 ps at SS and FF, with the tolerance back
+at 8 ps at both corners and the flat boundary skew at 15.3 ps.
