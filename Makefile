@@ -47,13 +47,22 @@ define pictures
 	  > $(BUILD)/$(1)/logs/$(2)_pictures.log 2>&1
 endef
 
-# $(eval $(call level,design,short name,constraints,black boxes,design file))
+# $(eval $(call level,design,short name,constraints,black boxes,design file)). A level whose module has another
+# name sets SHORT_MODULE, one built from copies of the sources sets SHORT_RTL, and one that takes another level's
+# netlist as it is sets SHORT_NETLIST.
 define level
 $(2)_RESULTS := $(call results,$(1))
 
-$(2)_RTL := $$(call design_files,$(5))
+$(2)_RTL ?= $$(call design_files,$(5))
+$(2)_MODULE ?= $(1)
+ifdef $(2)_NETLIST
+$(BUILD)/$(1)/synth/netlist.v: $$($(2)_NETLIST)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+else
 $(BUILD)/$(1)/synth/netlist.v: $$($(2)_RTL) $(5) tools/synth.tcl $(3) $(BUILD)/macros.mk
-	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(3),$(4),$$(foreach m,$$(MACROS.$(1)),$$(MACRO_LIB.$$(m))),$$($(2)_RTL))
+	$$(call synthesize,$$($(2)_MODULE),$(BUILD)/$(1)/synth,$(3),$(4),$$(foreach m,$$(MACROS.$(1)),$$(MACRO_LIB.$$(m))),$$($(2)_RTL))
+endif
 
 $(BUILD)/$(1)/floorplan.sum: FORCE | $$(FLOORPLAN_DEPS.$(1))
 	$$(call section_sum,flow/$(1)/config.mk,design and libraries|floorplan,$$(FLOORPLAN_INPUTS.$(1)))
@@ -139,7 +148,7 @@ BRANCH_SETTINGS = ENGINE_CLOCK_FILE=$(BUILD)/$(ENGINE)/views/$(ENGINE)_ss.clock 
 define final_timing
 	TIMING_CORNER=$(2) TIMING_DB=$(call results,$(1))/6_final.odb TIMING_SPEF=$(call results,$(1))/6_final.spef \
 	  TIMING_SDC=$(3) TIMING_MACRO_LIBS="$(subst CORNER,$(VIEW_NAME.$(2)),$(VIEW_LIBS.$(1)))" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TIMING_REPORT=$(BUILD)/$(1)/reports/final_timing_$(2).rpt $(BRANCH_SETTINGS) \
+	  TIMING_REPORT=$(BUILD)/$(1)/reports/final_timing_$(2).rpt $(or $(BRANCH_SETTINGS.$(1)),$(BRANCH_SETTINGS)) \
 	  $(call layout_script,flow/scripts/final_timing.tcl,$(BUILD)/$(1)/logs/final_timing_$(2).log)
 endef
 
