@@ -55,7 +55,7 @@ listed key that passes fails, so that its row is removed.
    * - ``flat_clocked``
      - every register has a clock in every session
    * - ``flat_boundary_skew``
-     - every register pair across an engine port is clocked within 30 ps
+     - every register pair across an engine port is clocked within 22 ps
    * - ``clock_tree_engine``, ``clock_tree_top``
      - every register has a clock and each level has flops
    * - ``ir_engine``, ``ir_top``
@@ -93,46 +93,43 @@ any.
      - worst setup (ps)
      - worst hold (ps)
      - worst pair skew (ps)
-     - pairs over 30 ps
+     - pairs over 22 ps
    * - ``func``, SS
-     - +13.2
-     - +21.4
-     - 28.1
-     - 0 of 3,036
+     - +8.9
+     - +21.5
+     - 15.3
+     - 0 of 2,248
    * - ``func``, FF
-     - +196.5
-     - +5.2
-     - 22.6
-     - 0 of 3,036
+     - +211.6
+     - +5.1
+     - 14.1
+     - 0 of 2,248
    * - ``shift``, SS
-     - +723.5
-     - +21.4
-     - 28.1
-     - 0 of 3,036
+     - +727.4
+     - +21.5
+     - 15.3
+     - 0 of 2,248
    * - ``shift``, FF
-     - +822.1
-     - +5.2
-     - 22.6
-     - 0 of 3,036
+     - +824.2
+     - +5.1
+     - 14.1
+     - 0 of 2,248
 
-The figures on this page are those of ``make own-checks`` on e20 with t25,
-release 1.2's layouts. All 22,976 registers, the 24 memories among them, are
-clocked in every session. The worst setup path runs from a CDF bank's read data
-(``u_cdf.g_bank[2]``) to a register of ``cod_fl3`` in engine 0, as on release
-1.1's layouts. On e19 with t24 that path read -0.6 ps where the engine's own
-session on the same parasitics read +15.2 ps: the two sessions saw the same
-pins, slews, loads and clock arrivals, and differed in the delay of two full
-adders' A to CON arcs (7.0 and 8.7 ps). The flat session adds the timer's term
-for inputs that switch together to those two adders, whose inputs reconverge
-from one bank read bit through the adder before them and an inverter; the
-engine's own session leaves it out. A flat session with that term turned off
-read the path at +15.7 ps. Why the session of one level leaves the term out was
-not traced. The engine's routed setup now aims 18 ps past zero by
-threshold-voltage swaps in place (e20), and the path reads +13.2 ps flat. The
-worst hold path is a scan link in the CDF port manager. The worst pair is
-engine 3's ``cdfl_data[3]`` against the CDF port manager's register that feeds
-it, 28.1 ps apart at SS, engine 3 being clocked 17.4 ps after the top's facing
-registers on average (Overflow and engine clock balance, in ``runs/``).
+The flat timing figures are those of ``make own-checks`` in the release 1.3 run
+(e22 with t29, from a clean checkout of c31c169), whose four sessions were
+judged again with the 22 ps bound. Through release 1.3 the check held the pairs
+within 30 ps and the 22 ps figure was read from its report. It now holds them
+within 22 ps, and the judged case ``flat_skew_over`` (a pair 24.5 ps apart) fails
+it, where the 30 ps bound passed the same case. All 22,976 registers, the 24
+memories among them, are clocked in every session. The worst setup path runs
+from a CDF bank's read data (``u_cdf.g_bank[2]``) to a register of ``cod_fl3``
+in engine 0. The flat session adds the timer's term for inputs that switch
+together to two full adders on that path, which the engine's own session leaves
+out, because the timer picks the gates for that term by instance name (runs,
+Two timing sessions). The engine's routed setup therefore aims 18 ps past zero.
+The worst hold path is a scan link in the CDF port manager. The worst pair is
+engine 3's ``cfg_frame_intra`` against the distributor's edge register that
+feeds it, 15.3 ps apart at SS.
 
 Clock trees
 -----------

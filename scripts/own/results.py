@@ -8,7 +8,7 @@ import tomllib
 from pathlib import Path
 
 # skew limit at engine ports
-BOUNDARY_SKEW_PS = 30.0
+BOUNDARY_SKEW_PS = 22.0
 # Below this share of annotated pins the activity is taken to be of another netlist or scope. A dump of the
 # netlist itself annotates every pin on a net.
 ANNOTATED_SHARE = 0.95
