@@ -3,6 +3,11 @@ OWN_THREADS ?= 4
 OWN_TIMEOUT ?= 600
 OWN_SIGNOFF_DIR ?= $(BUILD)/signoff
 OWN_PENDING ?= signoff/pending
+# the levels whose final layouts are checked: the block of record by default, the derivative's through own-checks-8k30
+OWN_TOP_LEVEL ?= $(TOP)
+OWN_ENGINE_LEVEL ?= $(ENGINE)
+OWN_DESIGN ?= design.json
+OWN_CASES ?= tests/cases
 
 own_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))))
@@ -10,7 +15,7 @@ own_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 own_chains = $(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
 
 OWN_MEMORIES := fakeram_256x64
-OWN_ENGINE_VIEWS := $(BUILD)/$(ENGINE)/views
+OWN_ENGINE_VIEWS = $(BUILD)/$(OWN_ENGINE_LEVEL)/views
 OWN_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,$(OWN_MEMORIES),$(MACRO_LEF.$(memory)))
@@ -32,7 +37,7 @@ OWN_TARGETS := own-checks own-scan own-scan-engine own-scan-top own-flat own-clo
 $(OWN_TARGETS): \
   override NUM_CORES = $(OWN_THREADS)
 
-OWN_STEPS := scan-engine scan-top flat clocks ir-engine ir-top cases
+OWN_STEPS ?= scan-engine scan-top flat clocks ir-engine ir-top cases
 
 # Every check runs, whatever failed before it.
 own-checks:
@@ -60,22 +65,22 @@ own-scan: own-scan-engine own-scan-top
 
 own-scan-engine:
 	python3 scripts/own/scan_shift.py --name engine --top $(ENGINE) \
-	  --netlist $(call own_results,$(ENGINE))/6_final.v --chains $(call own_chains,$(ENGINE)) \
+	  --netlist $(call own_results,$(OWN_ENGINE_LEVEL))/6_final.v --chains $(call own_chains,$(OWN_ENGINE_LEVEL)) \
 	  $(addprefix --liberty ,$(call own_libs,SS)) $(addprefix --model ,sim/fakeram_256x64.sv) \
 	  --work $(OWN_DIR)/scan/engine --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --pending $(OWN_PENDING)
 
 own-scan-top:
 	python3 scripts/own/scan_shift.py --name top --top $(TOP) \
-	  --netlist $(call own_results,$(TOP))/6_final.v --netlist $(call own_results,$(ENGINE))/6_final.v \
-	  --chains $(call own_chains,$(TOP)) --block $(ENGINE) --block-chains $(call own_chains,$(ENGINE)) \
+	  --netlist $(call own_results,$(OWN_TOP_LEVEL))/6_final.v --netlist $(call own_results,$(OWN_ENGINE_LEVEL))/6_final.v \
+	  --chains $(call own_chains,$(OWN_TOP_LEVEL)) --block $(ENGINE) --block-chains $(call own_chains,$(OWN_ENGINE_LEVEL)) \
 	  $(addprefix --liberty ,$(call own_libs,SS)) $(addprefix --model ,sim/fakeram_256x64.sv) \
 	  --work $(OWN_DIR)/scan/top --jobs $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --pending $(OWN_PENDING)
 
 # both levels' final netlists and parasitics in one session for each mode and corner
 own_flat_session = OWN_LIBS="$(call own_libs,$(3)) $(OWN_MEMORY_LIBS)" \
-  OWN_NETLISTS="$(call own_results,$(ENGINE))/6_final.v $(call own_results,$(TOP))/6_final.v" \
+  OWN_NETLISTS="$(call own_results,$(OWN_ENGINE_LEVEL))/6_final.v $(call own_results,$(OWN_TOP_LEVEL))/6_final.v" \
   OWN_TOP=$(TOP) OWN_BLOCK=$(ENGINE) OWN_BLOCK_CLOCKS=clk OWN_MEMORIES="$(OWN_MEMORIES)" \
-  OWN_TOP_SPEF=$(call own_results,$(TOP))/6_final.spef OWN_BLOCK_SPEF=$(call own_results,$(ENGINE))/6_final.spef \
+  OWN_TOP_SPEF=$(call own_results,$(OWN_TOP_LEVEL))/6_final.spef OWN_BLOCK_SPEF=$(call own_results,$(OWN_ENGINE_LEVEL))/6_final.spef \
   OWN_SDC=constraints/$(TOP).sdc OWN_MODE=$(2) OWN_OUT=$(OWN_DIR)/$(1)/$(2)_$(3) \
   $(call own_layout,scripts/own/$(1).tcl,$(OWN_DIR)/$(1)/$(2)_$(3).log)
 
@@ -94,9 +99,9 @@ own-clocks:
 # engine 0's worst flat path, timed in func at SS with the engine alone and in the top, under two instance names each
 OWN_TWO_COPY := engine_slot[0].u_engine
 own_two_session = OWN_LIBS="$(call own_libs,SS) $(OWN_MEMORY_LIBS)" OWN_MEMORIES="$(OWN_MEMORIES)" \
-  OWN_BLOCK=$(ENGINE) OWN_BLOCK_NETLIST=$(call own_results,$(ENGINE))/6_final.v \
-  OWN_BLOCK_SPEF=$(call own_results,$(ENGINE))/6_final.spef OWN_BLOCK_SDC=constraints/$(ENGINE).sdc \
-  OWN_TOP=$(TOP) OWN_TOP_NETLIST=$(call own_results,$(TOP))/6_final.v OWN_TOP_SPEF=$(call own_results,$(TOP))/6_final.spef \
+  OWN_BLOCK=$(ENGINE) OWN_BLOCK_NETLIST=$(call own_results,$(OWN_ENGINE_LEVEL))/6_final.v \
+  OWN_BLOCK_SPEF=$(call own_results,$(OWN_ENGINE_LEVEL))/6_final.spef OWN_BLOCK_SDC=constraints/$(ENGINE).sdc \
+  OWN_TOP=$(TOP) OWN_TOP_NETLIST=$(call own_results,$(OWN_TOP_LEVEL))/6_final.v OWN_TOP_SPEF=$(call own_results,$(OWN_TOP_LEVEL))/6_final.spef \
   OWN_TOP_SDC=constraints/$(TOP).sdc OWN_MODE=func OWN_FORM=$(1) OWN_COPY='$(OWN_TWO_COPY)' OWN_INSTANCE='$(2)' \
   OWN_FROM='u_cdf.g_bank[2].u_bank.u_macro' OWN_TO='u_cdf.cod_fl3[9]$$_DFF_P_/D' OWN_CELLS="_19145_ _19147_" \
   OWN_OUT=$(OWN_DIR)/two_sessions/$(1)_$(3) \
@@ -112,12 +117,12 @@ own-two-sessions:
 
 # activity of the final netlists over the rate window of the bench's sustained workload
 OWN_ACTIVITY_DIR = $(OWN_DIR)/ir/activity
-OWN_ACTIVITY_INPUTS = $(call own_results,$(TOP))/6_final.v $(call own_results,$(ENGINE))/6_final.v design.json \
-  $(wildcard tb/*.sv sim/*.sv tests/cases/workload/*) scripts/own/record_activity.py tools/sim_netlist.sh
+OWN_ACTIVITY_INPUTS = $(call own_results,$(OWN_TOP_LEVEL))/6_final.v $(call own_results,$(OWN_ENGINE_LEVEL))/6_final.v $(OWN_DESIGN) \
+  $(wildcard tb/*.sv sim/*.sv $(OWN_CASES)/workload/*) scripts/own/record_activity.py tools/sim_netlist.sh
 $(OWN_ACTIVITY_DIR)/activity.txt: $(OWN_ACTIVITY_INPUTS)
-	python3 scripts/own/record_activity.py --design design.json --run workload --clock clk --dut dut \
+	python3 scripts/own/record_activity.py --design $(OWN_DESIGN) --run workload --clock clk --dut dut \
 	  --block $(ENGINE) --snapshot st_snap \
-	  --netlist $(call own_results,$(TOP))/6_final.v --netlist $(call own_results,$(ENGINE))/6_final.v \
+	  --netlist $(call own_results,$(OWN_TOP_LEVEL))/6_final.v --netlist $(call own_results,$(OWN_ENGINE_LEVEL))/6_final.v \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --simulator tools/sim_netlist.sh \
 	  --threads $(OWN_THREADS) --timeout $(OWN_TIMEOUT) --work $(OWN_ACTIVITY_DIR)
 own_activity = $$(awk '$$1 == "$(1)" { $$1 = ""; print substr($$0, 2) }' $(OWN_ACTIVITY_DIR)/activity.txt)
@@ -128,7 +133,7 @@ own-ir-activity: $(OWN_ACTIVITY_DIR)/activity.txt
 own_ir_session = PLATFORM_DIR=$(PLATFORM_DIR) OWN_LEFS="$(OWN_LEFS) $(2)" \
   OWN_DEF=$(call own_results,$(1))/6_final.def OWN_SPEF=$(call own_results,$(1))/6_final.spef \
   OWN_LIBS="$(call own_libs,TT) $(OWN_MEMORY_LIBS) $(3)" OWN_RC=flow/scripts/wire_rc.tcl \
-  OWN_SDC=constraints/$(1).sdc OWN_MODE=func OWN_MEMORIES="$(OWN_MEMORIES)" OWN_MEMORY_POWER="$(OWN_MEMORY_POWER)" \
+  OWN_SDC=constraints/$(7).sdc OWN_MODE=func OWN_MEMORIES="$(OWN_MEMORIES)" OWN_MEMORY_POWER="$(OWN_MEMORY_POWER)" \
   OWN_BLOCK_POWER="$(4)" OWN_CELL_POWER=$(OWN_SIGNOFF_DIR)/$(1)/power/instances.tsv \
   OWN_VCD="$(call own_activity,vcd)" OWN_VCD_SCOPE="$(call own_activity,$(6)_scope)" \
   OWN_VCD_WINDOW="$(call own_activity,window_ps)" \
@@ -144,22 +149,22 @@ own-ir: own-ir-engine own-ir-top
 
 # The engine is fed at its own supply pins, and takes the activity of the copy that the recording dumped.
 own-ir-engine-session: $(OWN_ACTIVITY_DIR)/activity.txt
-	@rm -rf $(OWN_DIR)/ir/$(ENGINE) && mkdir -p $(OWN_DIR)/ir/$(ENGINE)
-	$(call own_ir_session,$(ENGINE),,,,,block)
+	@rm -rf $(OWN_DIR)/ir/$(OWN_ENGINE_LEVEL) && mkdir -p $(OWN_DIR)/ir/$(OWN_ENGINE_LEVEL)
+	$(call own_ir_session,$(OWN_ENGINE_LEVEL),,,,,block,$(ENGINE))
 
 own-ir-engine: own-ir-engine-session
-	$(call own_ir_judge,$(ENGINE),engine)
+	$(call own_ir_judge,$(OWN_ENGINE_LEVEL),engine)
 
 # The top is fed at the bump sites of its sign-off configuration, and each engine draws the power of the engine's
 # own session.
 own-ir-top: own-ir-engine-session
-	@rm -rf $(OWN_DIR)/ir/$(TOP) && mkdir -p $(OWN_DIR)/ir/$(TOP)
-	python3 scripts/own/sources.py --config signoff/$(TOP).toml --size $(OWN_SOURCE_UM) --supplies "$(OWN_SUPPLIES)" \
-	  --out $(OWN_DIR)/ir/$(TOP)
-	$(call own_ir_session,$(TOP),$(OWN_ENGINE_VIEWS)/$(ENGINE).lef,$(OWN_ENGINE_VIEWS)/$(ENGINE)_tt.lib,\
-	  $(ENGINE) $$(awk '$$1 == "total_power_w" { print $$2 }' $(OWN_DIR)/ir/$(ENGINE)/figures.txt),\
-	  VDD $(OWN_DIR)/ir/$(TOP)/VDD.vsrc VSS $(OWN_DIR)/ir/$(TOP)/VSS.vsrc,top)
-	$(call own_ir_judge,$(TOP),top)
+	@rm -rf $(OWN_DIR)/ir/$(OWN_TOP_LEVEL) && mkdir -p $(OWN_DIR)/ir/$(OWN_TOP_LEVEL)
+	python3 scripts/own/sources.py --config signoff/$(OWN_TOP_LEVEL).toml --size $(OWN_SOURCE_UM) --supplies "$(OWN_SUPPLIES)" \
+	  --out $(OWN_DIR)/ir/$(OWN_TOP_LEVEL)
+	$(call own_ir_session,$(OWN_TOP_LEVEL),$(OWN_ENGINE_VIEWS)/$(OWN_ENGINE_LEVEL).lef,$(OWN_ENGINE_VIEWS)/$(OWN_ENGINE_LEVEL)_tt.lib,\
+	  $(ENGINE) $$(awk '$$1 == "total_power_w" { print $$2 }' $(OWN_DIR)/ir/$(OWN_ENGINE_LEVEL)/figures.txt),\
+	  VDD $(OWN_DIR)/ir/$(OWN_TOP_LEVEL)/VDD.vsrc VSS $(OWN_DIR)/ir/$(OWN_TOP_LEVEL)/VSS.vsrc,top,$(TOP))
+	$(call own_ir_judge,$(OWN_TOP_LEVEL),top)
 
 # each check against inputs that it must fail on
 own-cases:

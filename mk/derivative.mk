@@ -39,3 +39,10 @@ $(BUILD)/units/$(TOP)/units.txt: $(top_RTL) tools/synth_units.tcl constraints/$(
 
 $(BUILD)/units/$(DERIVATIVE)/units.txt: $(top8k30_RTL) tools/synth_units.tcl constraints/$(TOP).sdc
 	$(call synthesize_units,$(TOP),$(@D),constraints/$(TOP).sdc,$(ENGINE),,$(top8k30_RTL))
+
+# the project's own checks on the derivative's final layouts
+.PHONY: own-checks-8k30
+own-checks-8k30:
+	@$(MAKE) --no-print-directory own-checks OWN_TOP_LEVEL=$(DERIVATIVE) OWN_ENGINE_LEVEL=$(DERIVATIVE_ENGINE) \
+	  OWN_DIR=$(BUILD)/own_8k30 OWN_DESIGN=$(DERIVATIVE_DIR)/design.json OWN_CASES=tests/cases/engines2 \
+	  OWN_STEPS="scan-engine scan-top flat clocks ir-engine ir-top"

@@ -190,7 +190,8 @@ def main():
 
         cell_models(args.cells, folder / "cells.v")
         engines = block_instances(args.netlist[0], args.block)
-        sources = args.netlist[1:] + [args.netlist[0]] + models + ["-v", str(folder / "cells.v")] + bench["files"]
+        defines = [f"+define+{name}={value}" for name, value in (bench.get("defines") or {}).items()]
+        sources = defines + args.netlist[1:] + [args.netlist[0]] + models + ["-v", str(folder / "cells.v")] + bench["files"]
         sources.append(str(folder / "activity_window.sv"))
         (folder / "files.f").write_text("\n".join(sources) + "\n")
         period_ps = round(period_ns * 1000)
