@@ -16,6 +16,18 @@ hse_engine,setup_slack_ns,0.021769
 hse_engine,synth_cells,15033
 hse_engine,timed_endpoints,17462
 hse_engine,wire_length_um,125818
+hse_engine_8k30,bench_line_buffer_stall_cycles,462
+hse_engine_8k30,cell_area_um2,2750.81
+hse_engine_8k30,core_area_um2,9903.44
+hse_engine_8k30,die_area_um2,10119.7
+hse_engine_8k30,excepted_endpoints,0
+hse_engine_8k30,exceptions,2
+hse_engine_8k30,hold_slack_ns,0.005133
+hse_engine_8k30,period_ns,0.909
+hse_engine_8k30,setup_slack_ns,0.020484
+hse_engine_8k30,synth_cells,15033
+hse_engine_8k30,timed_endpoints,17470
+hse_engine_8k30,wire_length_um,105936
 kimberley_hse,bench_engines,4
 kimberley_hse,bench_first_symbol_cycles,7
 kimberley_hse,bench_line_buffer_stall_cycles,462

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -17,6 +18,13 @@ ENGINE_CHAINS = 4
 TOP_CORE_CHAINS = 5
 MEMORY = "fakeram_256x64"
 ENGINE = "hse_engine"
+# A level's flow configuration states its memory columns and pin sides (MEMORY_COLUMNS, PIN_SIDES). One that
+# states none is held to the four-engine block's plan below.
+BLOCK_MEMORY_COLUMNS = "MY:line,bank0,bank1 R0:out,bank2,bank3"
+BLOCK_PIN_SIDES = {"engine": "*:north", "top": "ring_*:west *:north"}
+# the kit's memory has its pins on its west edge
+PIN_EDGE = {"N": "west", "FN": "east", "S": "east", "FS": "west"}
+DEF_ORIENT = {"R0": "N", "MY": "FN", "R180": "S", "MX": "FS"}
 
 
 class CheckError(Exception):
@@ -128,7 +136,9 @@ def _route_layers(words):
 
 
 def read_def(path):
-    if not path or not Path(path).is_file():
+    if not path:
+        raise CheckError("no DEF given")
+    if not Path(path).is_file():
         raise CheckError(f"missing DEF {path}")
     design = Design(path)
     tokens = _tokens(Path(path).read_text(errors="replace"))
@@ -215,10 +225,6 @@ def overlap(one, two):
     return one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]
 
 
-def die_um(design):
-    return tuple(value / design.units for value in design.die)
-
-
 def core_um(design, sites, config):
     given = config.get("CORE_AREA", "").split()
     if len(given) == 4:
@@ -252,7 +258,9 @@ def area(rect):
 # settings
 
 def read_config(path, fallback=None):
-    if not path or not Path(path).is_file():
+    if not path:
+        raise CheckError("no flow configuration given")
+    if not Path(path).is_file():
         raise CheckError(f"missing flow configuration {path}")
     found = {}
     for source in [fallback, path]:
@@ -284,6 +292,53 @@ def cell_area(design, macros, kinds):
         if macro.kind in kinds and not re.match(r"(FILLER|DECAP)", master):
             total += macro.width * macro.height
     return total
+
+
+def memory_role(name):
+    """line, out or bankN, from the unit that holds the memory"""
+    plain = name.replace("\\", "")
+    if plain.startswith("u_ctx."):
+        return "line"
+    if plain.startswith("u_obuf."):
+        return "out"
+    match = re.match(r"u_cdf\.\D*(\d)", plain)
+    if match:
+        return f"bank{match[1]}"
+    raise CheckError(f"memory {name} belongs to no known unit")
+
+
+def memory_columns(config):
+    """[(orientation, [roles north to south])] west to east, as the configuration states them"""
+    text = config.get("MEMORY_COLUMNS", BLOCK_MEMORY_COLUMNS)
+    columns = []
+    for word in text.split():
+        orient, _, roles = word.partition(":")
+        if orient not in DEF_ORIENT or not roles:
+            raise CheckError(f"MEMORY_COLUMNS entry {word} is not orientation:role,role")
+        columns.append((orient, roles.split(",")))
+    if not columns:
+        raise CheckError("MEMORY_COLUMNS is empty")
+    return columns
+
+
+def pin_sides(config, level):
+    """[(name pattern, side)], first match wins"""
+    rules = []
+    for word in config.get("PIN_SIDES", BLOCK_PIN_SIDES[level]).split():
+        pattern, _, side = word.rpartition(":")
+        if side not in ("north", "south", "east", "west") or not pattern:
+            raise CheckError(f"PIN_SIDES entry {word} is not pattern:side")
+        rules.append((pattern, side))
+    return rules
+
+
+def wanted_side(rules):
+    def side(pin):
+        for pattern, found in rules:
+            if fnmatch.fnmatchcase(pin, pattern):
+                return found
+        return "none stated"
+    return side
 
 
 def engines_of(top):
@@ -457,31 +512,44 @@ def check_pins(design, wanted):
 
 
 def check_engine_pins(args, macros, sites):
-    return check_pins(read_def(args.engine_def), lambda pin: "north")
+    rules = pin_sides(read_config(args.engine_config), "engine")
+    return check_pins(read_def(args.engine_def), wanted_side(rules))
 
 
 def check_top_pins(args, macros, sites):
-    return check_pins(read_def(args.top_def), lambda pin: "west" if pin.startswith("ring_") else "north")
+    rules = pin_sides(read_config(args.top_config), "top")
+    return check_pins(read_def(args.top_def), wanted_side(rules))
 
 
 def check_memory_orientation(args, macros, sites):
     engine = read_def(args.engine_def)
+    planned = memory_columns(read_config(args.engine_config))
     memories = memories_of(engine)
-    if len(memories) != 6:
-        return False, f"{len(memories)} memories, where an engine holds 6"
-    x0, _, x1, _ = die_um(engine)
-    middle = (x0 + x1) / 2
-    wrong, columns = [], {"west": 0, "east": 0}
+    count = sum(len(roles) for _, roles in planned)
+    if len(memories) != count:
+        return False, f"{len(memories)} memories, where the configuration places {count}"
+
+    # columns by west edge, west to east, each north to south
+    placed = defaultdict(list)
     for memory in memories:
         rect = box(engine, macros, memory)
-        column = "west" if (rect[0] + rect[2]) / 2 < middle else "east"
-        columns[column] += 1
-        orient = engine.components[memory][2]
-        if orient != {"west": "FN", "east": "N"}[column]:
-            wrong.append(f"{memory} {orient} in the {column} column")
-    ok = not wrong and columns == {"west": 3, "east": 3}
-    detail = f"west {columns['west']} (MY), east {columns['east']} (R0)" + (": " + ", ".join(wrong) if wrong else "")
-    return ok, detail
+        placed[round(rect[0], 1)].append((-rect[1], memory))
+    columns = [[memory for _, memory in sorted(placed[x])] for x in sorted(placed)]
+
+    wrong = []
+    if [len(column) for column in columns] != [len(roles) for _, roles in planned]:
+        wrong.append("columns of " + ", ".join(str(len(column)) for column in columns) + " memories, where "
+                     + ", ".join(str(len(roles)) for _, roles in planned) + " are planned")
+    for number, (column, (orient, roles)) in enumerate(zip(columns, planned)):
+        for memory, role in zip(column, roles):
+            found = engine.components[memory][2]
+            if memory_role(memory) != role:
+                wrong.append(f"{memory} stands where column {number + 1} holds {role}")
+            if found != DEF_ORIENT[orient]:
+                wrong.append(f"{memory} is {found} with its pins {PIN_EDGE.get(found, 'turned')}, "
+                             f"where column {number + 1} is {orient}")
+    detail = "; ".join(f"{orient} {' '.join(roles)} (pins {PIN_EDGE[DEF_ORIENT[orient]]})" for orient, roles in planned)
+    return not wrong, f"west to east {detail}" + (": " + "; ".join(wrong) if wrong else "")
 
 
 def check_engine_orientation(args, macros, sites):
@@ -620,11 +688,11 @@ CHECKS = {
 def main():
     parser = argparse.ArgumentParser(description="Hold the placed levels and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--engine-def", required=True)
-    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-def", help="the top's placed DEF; the checks that read it cannot run without it")
     parser.add_argument("--engine-last-def", help="the engine's latest layout, for the SLVT share; default: --engine-def")
     parser.add_argument("--top-last-def", help="the top's latest layout, for the SLVT share; default: --top-def")
     parser.add_argument("--engine-config", required=True)
-    parser.add_argument("--top-config", required=True)
+    parser.add_argument("--top-config", help="the top's flow configuration; as --top-def")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell, memory and engine LEF files")
     parser.add_argument("--only", action="append", choices=sorted(CHECKS), help="run only these checks")
     parser.add_argument("--pending", help="the list of known misses; a listed check that fails is reported as open")
