@@ -21,6 +21,43 @@ proc place_near {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# A branch cell held where it stands must not cover a tap cell, so one that lands on a fixed cell moves along its
+# row, a site at a time, to the nearest free place.
+proc step_off_fixed {inst} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set box [$inst getBBox]
+  set blockers {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isFixed] || [[$other getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend blockers [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+  lassign [$inst getLocation] x y
+  set width [expr {[$box xMax] - [$box xMin]}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach offset [lsort -unique [list $step [expr {-$step}]]] {
+      set left [expr {$x + $offset * $site}]
+      set clear 1
+      foreach blocker $blockers {
+        if {[lindex $blocker 0] < $left + $width && [lindex $blocker 1] > $left} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        $inst setLocation $left $y
+        return
+      }
+    }
+  }
+  utl::error FLW 974 "no free place for [$inst getName] in its row"
+}
+
 proc new_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -81,13 +118,22 @@ foreach engine $engines {
   set centre_x [expr {$centre_x + [lindex $engine 0]}]
 }
 set centre_x [expr {$centre_x / [llength $engines]}]
-set centre [odb::dbInst_create $block $buffer_master clkbuf_engines]
-set centre_net [new_clock_net clknet_engines]
-[$centre findITerm A] connect $root_net
-[$centre findITerm Y] connect $centre_net
-place_near $centre $centre_x $branch_y
-set ::engine_branch_cells [list $root $band $centre]
-set ::engine_branch_nets [list $root_net $centre_net]
+# A single pair's buffer is itself centred on the engines' clock pins, so it takes the centre buffer's name and
+# hangs on the root directly, without a centre buffer above it.
+set pairs [expr {[llength $engines] / 2}]
+if {$pairs > 1} {
+  set centre [odb::dbInst_create $block $buffer_master clkbuf_engines]
+  set centre_net [new_clock_net clknet_engines]
+  [$centre findITerm A] connect $root_net
+  [$centre findITerm Y] connect $centre_net
+  place_near $centre $centre_x $branch_y
+  set ::engine_branch_cells [list $root $band $centre]
+  set ::engine_branch_nets [list $root_net $centre_net]
+} else {
+  set centre_net $root_net
+  set ::engine_branch_cells [list $root $band]
+  set ::engine_branch_nets [list $root_net]
+}
 
 # one buffer per pair of engines, driving their gates and their facing registers
 set ::engine_pair_nets {}
@@ -96,11 +142,12 @@ set ::engine_facing_nets {}
 set pair_gates {}
 set moved_registers 0
 set moved_gates 0
-for {set pair 0} {$pair < [llength $engines] / 2} {incr pair} {
+for {set pair 0} {$pair < $pairs} {incr pair} {
   set members [lrange $engines [expr {2 * $pair}] [expr {2 * $pair + 1}]]
   set pair_x [expr {([lindex $members 0 0] + [lindex $members 1 0]) / 2}]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_engine_pair_$pair]
-  set pair_net [new_clock_net clknet_engine_pair_$pair]
+  set pair_name [expr {$pairs > 1 ? "engine_pair_$pair" : "engines"}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$pair_name]
+  set pair_net [new_clock_net clknet_$pair_name]
   [$buffer findITerm A] connect $centre_net
   [$buffer findITerm Y] connect $pair_net
   place_near $buffer $pair_x $branch_y
@@ -118,6 +165,7 @@ for {set pair 0} {$pair < [llength $engines] / 2} {incr pair} {
     move_pin [$gate findITerm CLK] $pair_net
     dict lappend pair_gates $pair_net [$gate findITerm CLK]
     place_near $gate [expr {$pin_x - [$gate_master getWidth] / 2}] [expr {$pin_y + 0.6 * $dbu}]
+    step_off_fixed $gate
     lappend ::engine_branch_cells $gate
 
     # The facing registers, and the top gates whose every register faces the engine, hang on a driver of their own
@@ -194,8 +242,11 @@ foreach pair_net $::engine_pair_nets {
   centre_pin $buffer Y {*}[dict get $pair_gates $pair_net]
   lappend pair_buffers [$buffer findITerm A]
 }
-centre_pin $centre Y {*}$pair_buffers
+if {$pairs > 1} {
+  centre_pin $centre Y {*}$pair_buffers
+}
 foreach inst $::engine_branch_cells {
+  step_off_fixed $inst
   $inst setPlacementStatus FIRM
 }
 

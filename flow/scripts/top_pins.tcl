@@ -26,6 +26,7 @@ foreach group $north_groups {
 }
 
 # ring on the west edge, beside the band
-set band_bottom [expr {$height - 40.0}]
+set band_height [expr {[info exists ::env(BAND_HEIGHT)] ? $::env(BAND_HEIGHT) : 40.0}]
+set band_bottom [expr {$height - $band_height}]
 set_io_pin_constraint -pin_names [get_ports {ring_*}] \
   -region [format "left:%.2f-%.2f" $band_bottom [expr {$height - $margin}]]
