@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import copy
 import os
 import random
@@ -77,9 +78,30 @@ def proportional(tiles, stream, joined=None):
                 pool.append(follower)
 
 
-def write_hex(path, lines):
+class Cases(list):
+    """The cases written for one engine count, and the folder that holds them."""
+
+    def __init__(self, engines):
+        super().__init__()
+        self.engines = engines
+        if engines == 4:
+            self.folder = CASES
+            self.note = NOTE
+        else:
+            self.folder = os.path.join(CASES, "engines%d" % engines)
+            self.note = "%s --engines %d" % (NOTE, engines)
+
+
+def followers(tiles, engines):
+    """joined() for proportional: a tile past the first engines starts right after the end of the
+    tile that many places before it, so no more tiles are open than there are engines."""
+    after = {tiles[index].tag: follower for index, follower in enumerate(tiles[engines:])}
+    return lambda tile: after.get(tile.tag)
+
+
+def write_hex(path, lines, note):
     with open(path, "w") as handle:
-        handle.write(NOTE + "\n")
+        handle.write(note + "\n")
         for line in lines:
             handle.write(line + "\n")
 
@@ -96,7 +118,7 @@ def memory_lines(memory, addresses):
 
 
 def write_case(name, cfg, stream, memory, summary):
-    run = model.run_block(stream, cfg, memory)
+    run = model.run_block(stream, cfg, memory, summary.engines)
 
     # every tile decodes back to its rows
     for tile in run.tiles:
@@ -114,18 +136,19 @@ def write_case(name, cfg, stream, memory, summary):
         raise ValueError("%s: memory beyond 1 MB" % name)
     total_bytes = sum(len(data) for tag, data in run.packets)
 
-    folder = os.path.join(CASES, name)
+    folder = os.path.join(summary.folder, name)
     os.makedirs(folder, exist_ok=True)
-    write_hex(os.path.join(folder, "config.hex"), ["%02x" % cfg])
-    write_hex(os.path.join(folder, "records.hex"), ["%02x%064x" % item for item in stream])
-    write_hex(os.path.join(folder, "memory.hex"), memory_lines(memory, memory))
+    note = summary.note
+    write_hex(os.path.join(folder, "config.hex"), ["%02x" % cfg], note)
+    write_hex(os.path.join(folder, "records.hex"), ["%02x%064x" % item for item in stream], note)
+    write_hex(os.path.join(folder, "memory.hex"), memory_lines(memory, memory), note)
     write_hex(os.path.join(folder, "packets.hex"),
-              ["%02x%06x" % (tag, len(data)) for tag, data in run.packets])
+              ["%02x%06x" % (tag, len(data)) for tag, data in run.packets], note)
     write_hex(os.path.join(folder, "bytes.hex"),
-              ["%02x" % byte for tag, data in run.packets for byte in data])
-    write_hex(os.path.join(folder, "saves.hex"), memory_lines(run.memory, saved))
+              ["%02x" % byte for tag, data in run.packets for byte in data], note)
+    write_hex(os.path.join(folder, "saves.hex"), memory_lines(run.memory, saved), note)
     counts = (len(stream), len(run.packets), total_bytes, len(saved), run.symbols)
-    write_hex(os.path.join(folder, "counts.hex"), ["%08x" % value for value in counts])
+    write_hex(os.path.join(folder, "counts.hex"), ["%08x" % value for value in counts], note)
     summary.append((name, len(stream), run.symbols, total_bytes, len(run.packets), run))
     return run
 
@@ -149,15 +172,16 @@ def dense_block(rng, shape, cfg):
 def case_workload(summary):
     rng = random.Random(101)
     cfg = INTER_SEG
+    engines = summary.engines
     memory = {}
-    fill_sets(rng, memory, range(4))
+    fill_sets(rng, memory, range(engines))
     tiles = []
-    for tag in range(4):
+    for tag in range(engines):
         blocks = []
         for _ in range(6):
             for shape in model.superblock_shapes(rng, DENSE):
                 blocks.append(dense_block(rng, shape, cfg))
-        tiles.append(Tile(tag, set_address(tag), set_address(4 + tag), 2, blocks, cfg))
+        tiles.append(Tile(tag, set_address(tag), set_address(engines + tag), 2, blocks, cfg))
     stream = [tile.start() for tile in tiles]
     proportional(tiles, stream)
     run = write_case("workload", cfg, stream, memory, summary)
@@ -190,13 +214,13 @@ def case_random(summary):
                    "mv_class": [1] * 11}
         plans.append((width, tile_blocks(rng, cfg, superblocks, weights, profile)))
 
-    # event order: at most four open, random interleave, unequal lengths
+    # event order: at most one open an engine, random interleave, unequal lengths
     events = []
     open_tiles = []
     waiting = list(range(len(plans)))
     position = {}
     while waiting or open_tiles:
-        if waiting and len(open_tiles) < 4 and (not open_tiles or rng.random() < 0.25):
+        if waiting and len(open_tiles) < summary.engines and (not open_tiles or rng.random() < 0.25):
             index = waiting.pop(0)
             open_tiles.append(index)
             position[index] = 0
@@ -294,8 +318,9 @@ def case_carry(summary):
         tiles.append(tile)
         for first, length, carried in found:
             longest[carried] = max(longest[carried], length)
-    stream = [tile.start() for tile in tiles]
-    proportional(tiles, stream)
+    engines = summary.engines
+    stream = [tile.start() for tile in tiles[:engines]]
+    proportional(tiles[:engines], stream, joined=followers(tiles, engines))
     write_case("carry", cfg, stream, memory, summary)
     return longest
 
@@ -307,65 +332,69 @@ def case_tiles5(summary):
     fill_sets(rng, memory, range(5))
     tiles = [Tile(tag, set_address(tag), set_address(5 + tag), 1 + tag % 2,
                   tile_blocks(rng, cfg, 2 + tag % 3, SPLIT_MORE), cfg) for tag in range(5)]
-    stream = [tile.start() for tile in tiles[:4]]
+    engines = summary.engines
+    stream = [tile.start() for tile in tiles[:engines]]
     done = len(tiles[0].records) // 3
     for index in range(done):
-        for tile in tiles[:4]:
+        for tile in tiles[:engines]:
             if index < len(tile.records):
                 stream.append((tile.tag, tile.records[index]))
     stream.extend((0, record) for record in tiles[0].records[done:])
     stream.append(tiles[0].end())
-    stream.append(tiles[4].start())
+    stream.append(tiles[engines].start())
     rest = []
-    for tile in tiles[1:4]:
+    for tile in tiles[1:engines]:
         rest.append(Tile(tile.tag, tile.load, tile.save, tile.width, tile.blocks[done:], cfg))
-    proportional(rest + [tiles[4]], stream)
+    proportional(rest + [tiles[engines]], stream, joined=followers(tiles, engines))
     write_case("tiles5", cfg, stream, memory, summary)
 
 
 def case_frames(summary):
     rng = random.Random(106)
     cfg = INTER_SEG
+    engines = summary.engines
     memory = {}
-    fill_sets(rng, memory, range(8))
-    first = [Tile(tag, set_address(tag), set_address(4 + tag), 2 - tag % 2,
-                  tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg) for tag in range(4)]
-    second = [Tile(tag, set_address(4 + tag), set_address(tag), 2 - tag % 2,
-                   tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg) for tag in range(4)]
+    fill_sets(rng, memory, range(2 * engines))
+    first = [Tile(tag, set_address(tag), set_address(engines + tag), 2 - tag % 2,
+                  tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg) for tag in range(engines)]
+    second = [Tile(tag, set_address(engines + tag), set_address(tag), 2 - tag % 2,
+                   tile_blocks(rng, cfg, 2, SPLIT_MORE), cfg) for tag in range(engines)]
     rest = [tile.start() for tile in first]
     proportional(first, rest, joined=lambda tile: second[tile.tag] if tile in first else None)
 
-    # four tiles load one set; the short tile 0 saves into it while the others still load it
+    # a tile an engine loads one set; the short tile 0 saves into it while the others still load it
     shared = set_address(2)
     short = model.new_block(sb_new=1, w_log2=4, h_log2=4, part_mask=8, skip=1, is_inter=1, ref=3)
     third = [Tile(0, shared, shared, 1, [short], cfg)]
     third += [Tile(tag, shared, set_address(7 + tag), 2, tile_blocks(rng, cfg, 1, SPLIT_MORE), cfg)
-              for tag in range(1, 4)]
+              for tag in range(1, engines)]
     rest.extend(tile.start() for tile in third)
     rest.extend((0, record) for record in third[0].records)
     rest.append(third[0].end())
     proportional(third[1:], rest)
 
-    # Sent first, while engine 3 has never been bound. Tiles of new tags start right after
-    # the ends of tags 4 to 6 and load the sets those tiles save, so neither the saving
-    # tile's engine nor its tag holds them back, only the load's wait on the save.
-    fill_sets(rng, memory, range(11, 17))
+    # Sent first, while the last engine has never been bound. Tiles of new tags start right
+    # after the ends of the saving tiles, tags 4 on, and load the sets those tiles save, so
+    # neither the saving tile's engine nor its tag holds them back, only the load's wait on
+    # the save.
+    count = engines - 1
+    fill_sets(rng, memory, range(11, 11 + 2 * count))
     split_top = SPLIT_MORE[:3] + ([0, 0, 0, 1] + [0] * 6,)
-    saving = [Tile(4 + i, set_address(11 + i), set_address(14 + i), 2 - i % 2,
-                   tile_blocks(rng, cfg, 2, split_top), cfg) for i in range(3)]
-    loading = [Tile(8 + i, set_address(14 + i), set_address(17 + i), 1 + i % 2,
-                    tile_blocks(rng, cfg, 1, SPLIT_MORE), cfg) for i in range(3)]
+    saving = [Tile(4 + i, set_address(11 + i), set_address(11 + count + i), 2 - i % 2,
+                   tile_blocks(rng, cfg, 2, split_top), cfg) for i in range(count)]
+    loading = [Tile(8 + i, set_address(11 + count + i), set_address(11 + 2 * count + i), 1 + i % 2,
+                    tile_blocks(rng, cfg, 1, SPLIT_MORE), cfg) for i in range(count)]
     stream = [tile.start() for tile in saving]
     proportional(saving, stream, joined=lambda tile: loading[tile.tag - 4] if tile in saving else None)
-    check_loads_after_saves(stream, memory, cfg, saving, loading)
+    check_loads_after_saves(stream, memory, cfg, saving, loading, engines)
     stream.extend(rest)
     write_case("frames", cfg, stream, memory, summary)
 
 
-def check_loads_after_saves(stream, memory, cfg, saving, loading):
+def check_loads_after_saves(stream, memory, cfg, saving, loading, engines):
     """Each loading tile starts right after the end of the tile that saves its set, under
-    a new tag and with at most two other tiles open, and the old content of that set
-    codes other bytes."""
+    a new tag while at most engines - 2 other tiles are open, and the old content of that
+    set codes other bytes."""
     save_of = {tile.tag: tile.save for tile in saving}
     used = set()
     open_tags = set()
@@ -377,14 +406,14 @@ def check_loads_after_saves(stream, memory, cfg, saving, loading):
                     continue
                 ended, previous = stream[index - 1]
                 if (previous & 3 != model.KIND_TILE_END or save_of.get(ended) != tile.load
-                        or tag in used or len(open_tags) > 2):
+                        or tag in used or len(open_tags) > engines - 2):
                     raise AssertionError("frames: tag %d does not load a set just saved" % tag)
             used.add(tag)
             open_tags.add(tag)
         elif kind == model.KIND_TILE_END:
             open_tags.discard(tag)
 
-    run = model.run_block(stream, cfg, memory)
+    run = model.run_block(stream, cfg, memory, engines)
     for tile in loading:
         stale = model.TileEncoder(tile.width, model.load_rows(memory, tile.load), cfg)
         for record in tile.records:
@@ -397,11 +426,12 @@ def check_loads_after_saves(stream, memory, cfg, saving, loading):
 def case_unequal(summary):
     rng = random.Random(107)
     cfg = INTER
+    engines = summary.engines
     memory = {}
-    fill_sets(rng, memory, range(4))
+    fill_sets(rng, memory, range(engines))
     count = 100
     tiles = []
-    for tag in range(4):
+    for tag in range(engines):
         want = 20 if tag == 0 else 4
         blocks = []
         for index in range(count):
@@ -418,7 +448,7 @@ def case_unequal(summary):
                 if model.block_symbols(f, cfg) == want:
                     break
             blocks.append(f)
-        tiles.append(Tile(tag, set_address(tag), set_address(4 + tag), 2, blocks, cfg))
+        tiles.append(Tile(tag, set_address(tag), set_address(engines + tag), 2, blocks, cfg))
     stream = [tile.start() for tile in tiles]
     for index in range(count):
         stream.extend((tile.tag, tile.records[index]) for tile in tiles)
@@ -449,7 +479,7 @@ def case_tagreuse(summary):
     fill_sets(rng, memory, range(9))
     sizes = {0: 2, 1: 1, 2: 4, 3: 4}
     tiles = []
-    for tag in range(4):
+    for tag in range(summary.engines):
         blocks = tile_blocks(rng, cfg, sizes[tag], SPLIT_MORE)
         if tag == 1:
             blocks = blocks[:3]
@@ -496,7 +526,7 @@ def case_intra(summary):
 
     # one tile an engine, each wider than one superblock and more than one row high, so every
     # engine reads its above context back from the line buffer, and each saves over its own set
-    sizes = [(3, 2), (2, 3), (4, 2), (5, 2)]
+    sizes = [(3, 2), (2, 3), (4, 2), (5, 2)][:summary.engines]
     tiles = []
     for tag, (width, height) in zip((9, 22, 40, 63), sizes):
         blocks = []
@@ -532,7 +562,7 @@ def case_burst(summary):
     # slowly adapting rows and the costliest values, so that each tile codes more bytes than
     # its engine's output buffer holds
     tiles = []
-    for index, width in enumerate((2, 3, 1, 4)):
+    for index, width in enumerate((2, 3, 1, 4)[:summary.engines]):
         rows = model.random_rows(rng, extremes=0.5, high_counts=1.0)
         model.store_rows(memory, set_address(index), rows)
         coder = CostlyCoder(rows)
@@ -543,8 +573,8 @@ def case_burst(summary):
         tiles.append(Tile(12 + index, set_address(index), set_address(4 + index), width,
                           encoder.blocks, cfg))
 
-    # every tile opens at once, then each takes its turn, so that one engine at a time fills its
-    # buffer while the stream is held
+    # a tile an engine opens at once, then each takes its turn, so that one engine at a time
+    # fills its buffer while the stream is held
     stream = [tile.start() for tile in tiles]
     for tile in tiles:
         stream.extend((tile.tag, record) for record in tile.records)
@@ -645,7 +675,7 @@ def case_stallend(summary):
     # values keep the symbols per byte low.
     memory = {}
     tiles = []
-    for index, (width, beats) in enumerate(((2, 2), (1, 3), (3, 4), (4, 5))):
+    for index, (width, beats) in enumerate(((2, 2), (1, 3), (3, 4), (4, 5))[:summary.engines]):
         rows = model.random_rows(rng, extremes=1.0, high_counts=1.0)
         model.store_rows(memory, set_address(index), rows)
         length = 8 * (HELD_WORDS + 2 * beats) + WINDOW_BYTES
@@ -774,7 +804,7 @@ def case_queuelimit(summary):
     # values each. The tiles open at once and take turns at the port, as in stallend.
     memory = {}
     tiles = []
-    for index, width in enumerate((2, 1, 3, 4)):
+    for index, width in enumerate((2, 1, 3, 4)[:summary.engines]):
         rows = queue_rows(rng)
         model.store_rows(memory, set_address(index), rows)
         blocks = tile_at_queue_limit(rng, cfg, width, rows)
@@ -807,10 +837,11 @@ def case_handover(summary):
     # saving. Engine e is freed first, since its save went first, so the new tile's load on e
     # waits for the save of s. A second new tile then takes engine s. Every ordered pair of
     # engines takes its turn.
-    held = [new_tile() for _ in range(4)]
+    engines = summary.engines
+    held = [new_tile() for _ in range(engines)]
     stream = [record for tile in held for record in opened(tile)]
-    for e in range(4):
-        for s in range(4):
+    for e in range(engines):
+        for s in range(engines):
             if s == e:
                 continue
             stream += [held[e].end(), held[s].end()]
@@ -823,7 +854,11 @@ def case_handover(summary):
 
 
 def main():
-    summary = []
+    parser = argparse.ArgumentParser(description="Write the testbench's cases from the reference model.")
+    parser.add_argument("--engines", type=int, default=4,
+                        help="engine count of the design; cases for other than 4 go to cases/enginesN")
+    args = parser.parse_args()
+    summary = Cases(args.engines)
     density = case_workload(summary)
     case_latency(summary)
     case_random(summary)
