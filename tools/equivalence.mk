@@ -29,8 +29,8 @@ endef
 equivalence = $(call equivalence_run,$(1),$(1),$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.v,$(call json_files,$(2)),\
   $(BUILD)/$(1)/synth/hints,$(3),$(4))
 
-.PHONY: equivalence equivalence-engine equivalence-top equivalence-revision1
-equivalence: equivalence-engine equivalence-top equivalence-revision1
+.PHONY: equivalence equivalence-engine equivalence-top equivalence-revision1 equivalence-engine8k30 equivalence-top8k30
+equivalence: equivalence-engine equivalence-top equivalence-revision1 equivalence-engine8k30 equivalence-top8k30
 
 equivalence-engine:
 	$(call equivalence,hse_engine,designs/hse_engine.json,clk,)
@@ -43,3 +43,14 @@ equivalence-revision1:
 	@$(MAKE) --no-print-directory revision1-synth
 	$(call equivalence_run,kimberley_hse_revision1,kimberley_hse,$(REVISION1_RESULTS)/6_final.v,$(REVISION1_RTL),\
 	  $(REVISION1_DIR)/synth/hints,clk ring_clk,hse_engine)
+
+# the 8K30 derivative: its engine's final netlist against the engine's RTL, and its top's against the patched copies
+# at two engines
+equivalence-engine8k30:
+	$(call equivalence_run,hse_engine_8k30,hse_engine,$(call results,hse_engine_8k30)/6_final.v,\
+	  $(call json_files,designs/hse_engine.json),$(BUILD)/hse_engine/synth/hints,clk,)
+
+equivalence-top8k30:
+	@$(MAKE) --no-print-directory derivative-source
+	$(call equivalence_run,kimberley_hse_8k30,kimberley_hse,$(call results,kimberley_hse_8k30)/6_final.v,\
+	  $(top8k30_RTL),$(BUILD)/kimberley_hse_8k30/synth/hints,clk ring_clk,hse_engine)
