@@ -1,19 +1,22 @@
 #!/bin/sh
 # usage: tools/bench_four_state.sh [all | xcheck | PLUSARGS]
-# all: every run that design.json lists, then xcheck; xcheck: the short four-state run alone
+# all: every run that the design file lists, then xcheck; xcheck: the short four-state run alone
+# DESIGN names another design file, such as the 8K30 derivative's, whose bench defines are passed on
 set -u
 
 build=${SIM_BUILD:-build/sim}
+design=${DESIGN:-design.json}
 period=${PERIOD_NS:-0.909}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$build"
 
 # sources: the design's files, the memory model, the kit's clock gate, the bench
 files=$build/files.f
-python3 - "$cells" > "$files" <<'EOF'
+python3 - "$cells" "$design" > "$files" <<'EOF'
 import json, sys
-design = json.load(open("design.json"))
-lines = list(design["files"])
+design = json.load(open(sys.argv[2]))
+lines = [f"+define+{name}={value}" for name, value in (design["bench"].get("defines") or {}).items()]
+lines += design["files"]
 lines += [m["model"] for m in design["macros"] if "model" in m]
 lines.append("-v " + sys.argv[1])
 lines += design["bench"]["files"]
@@ -23,7 +26,7 @@ EOF
 runs=$build/runs.txt
 case "${1:-all}" in
   all)
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$runs"
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" > "$runs"
     echo "+test=xcheck" >> "$runs"
     ;;
   xcheck)
