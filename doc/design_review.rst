@@ -219,6 +219,16 @@ low where it touches only how the files read.
      - medium
      - Traced: the term is on in every session, and the timer picks the gates that take it from the instance name and the case analysis. The engine read alone under the name ``engine_slot[0].u_engine`` takes it on the same two adders, and the flat session with engine 0 renamed does not. Since no engine-level session can reproduce it, the engine's routed setup keeps its aim of 18 ps past zero, 2 ps over the largest flat-only figure on e20 (16.0 ps).
      - ``make own-two-sessions`` (the same path in four sessions), and the flat check; run record Two timing sessions on one engine path.
+   * - V19
+     - The ring's status register loads only on the engine's own fetch, and the capture step falls exactly when the word has passed the engine's two registers and this one. A capture one cycle early reads the previous word, and the ring run caught that only where consecutive status words differed.
+     - medium
+     - The ring run reads every status word of engine 0 in an order whose consecutive values differ, and checks that each captured word is the addressed one.
+     - ``+test=ring``: with the capture step one cycle early in a scratch copy of the RTL it fails with "status capture: engine 0 word 1 reads 7, expected 1", at four and at two engines.
+   * - V20
+     - The project's own flat check held boundary pairs within 30 ps while the target was 22 ps, so a layout at 25 ps passed it and the 22 ps figure was read by hand from its report.
+     - medium
+     - The check holds every pair within 22 ps, the bound that it reports.
+     - The judged case ``flat_skew_over`` (a pair 24.5 ps apart) fails it and ``flat_skew_under`` (21.5 ps) passes (``make own-cases``); release 1.3's sessions judged again read 15.3 ps, none over.
 
 Review of the ECO plan
 ----------------------
@@ -464,3 +474,41 @@ at its causes, each with the run that meets it or the reason it is missed.
    * - every target of 1.2 held
      - as in the README's table of release 1.3
      - the release run and the own checks
+
+Review of the 8K30 derivative plan
+----------------------------------
+
+The plan for the two-engine derivative (Specification, 8K30 derivative) was
+reviewed against the requirements, the released block and its locked limits
+before its first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The first outline, 204 x 136 um, took the 27,700 um2 that 62% needs as its die, with no core margins, and 3,300 um2 of the top's own cells. Its core of 26,957 um2 would hold 17,200 um2 at 63.8%, and the released top's cells scaled to two engines give 65.1%, past the floorplan check's 63%.
+     - high
+     - The core is sized for 62% with the base's margins. At the first synthesis the top's own logic is 13,377 cells (2,447.5 um2), and at placement 3,058 um2, so the die is 210.816 x 134.19 um.
+     - The floorplan check on the derivative's placement: 61.5% with the spares and 61.3% without, 62.7% after routing.
+   * - D2
+     - The top's own logic shrinks far less than the engine count, so a band of about 38 um holds it at 43% to 47% of its area against 34% in the base band, whose first global route is still over.
+     - medium
+     - The band was sized from the shared units' area at the base band's density (43.74 um), which gives 57.7% flat, so the 62% outline (a band of 34.83 um) was also placed and routed. Both first global routes end with no overflow, and the 62% outline times better after the tree (+23.1 against +5.1 ps).
+     - The first global route of both outlines (runs, Outline of the 8K30 derivative's top).
+   * - D3
+     - A 100 x 97 um engine with two columns of two memories and a south pair leaves 4,213 um2 for 2,724 um2 of cells (64.7%), the south pair faces the backs of the CDF banks, and turning it ``R90`` lays its M4 rails along the M5 straps.
+     - high
+     - Three columns of two memories, ``R0`` or ``MY``, the CDF banks facing each other across the adaptation and the line and output buffers facing the context builder and coder, on 104.112 x 97.2 um: the cells fill 54.9% of the area beside the memories (59.4% after routing). The floorplan check reads the derivative's orientations and pin sides from its configuration.
+     - The floorplan check on e8k30b and its failing case ``derivative_orientation`` (bank 3 mirrored), and e8k30b's first global route (no overflow).
+   * - D4
+     - At two engines the bench reported an error below 1,991 symbols per 1,000 cycles, the five-tile run expected exactly one waiting start, and the model's cases opened four tiles at once, which at two engines stalls the mode-info port for good.
+     - high
+     - Every check that scales takes its bound from the bench's ``ENGINES``; Interface states that at most ``ENGINES`` tiles are open; the model writes two-engine cases that keep to it; the five-tile run at two engines shows a third tile's start waiting until a tile closes.
+     - The twelve runs at two engines on the RTL and both netlists: 999 symbols per 1,000 cycles (499.8 and 500.0 per engine), latency 7 cycles; ``+test=tiles5`` counts three waiting starts, each a tile start right after a tile end while the other engine holds an open tile, and every tile's bytes and saved CDFs match the model's.
+

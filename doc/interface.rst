@@ -117,7 +117,8 @@ stream beat has been taken. A tile start waits at the port, with ``mi_ready``
 low, while no engine is free or while an engine still owns its tag; each tile
 start that waits is counted once in the top's status. At most ``ENGINES`` tiles
 are open at once: mode decision must end a tile before it opens one more, or the
-port stalls for good.
+port stalls for good. At two engines (the 8K30 derivative) a record of a third
+open tile blocks the records that would close the first two.
 
 Each engine queues four records. A record whose engine's queue is full holds the
 port, and records behind it for other engines wait too. The full rate of

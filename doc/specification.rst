@@ -700,6 +700,190 @@ the nets that it changes. It adds, removes, moves and resizes no cell, fill
 included, and runs no repair. The engine is not changed: revision 1 merges the
 same engine GDS as revision 0.
 
+8K30 derivative
+---------------
+
+The 8K30 encoder chip takes a derivative of the block, the same function and
+interfaces at ``ENGINES = 2``, closed at the same clock, corners, uncertainties
+and port budgets. Two engines serve 8K30 (Requirements, item 2): its worst case
+is 7,680 x 4,320 pixels x 30 frames x 1.1 symbols, 1.095 Gsymbols/s, which is
+996 symbols per 1,000 cycles at 1.1 GHz, against at most 1,000 from two
+engines. The four-engine block stays the block of record and rebuilds as
+released beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - ``kimberley_hse_8k30``
+     - ``kimberley_hse`` at ``ENGINES = 2``
+     - the top's units at two engines, with revision 1's function
+   * - ``hse_engine_8k30``
+     - ``hse_engine``
+     - the engine's netlist unchanged (15,033 cells), hardened on an outline of its own
+
+The derivative carries revision 1's function from its first netlist (CDF IDs 8
+plus the engine, ``REVISION`` at 0x07 reading 0x0001), because the 8K30 chip's
+CDF fabric splits its IDs in the same way. Its sources are copies of ``rtl/``
+and ``tb/`` with revision 1's patches applied and then
+``eco/derivative_8k30_rtl.patch``, which sets the top's ``ENGINES`` to 2, so
+``rtl/`` still elaborates the four-engine block as released. No other RTL
+change was needed at two engines. The scan ports are ``scan_in[13:0]`` and
+``scan_out[13:0]``.
+
+Sizes
+~~~~~
+
+Counts of the top's own logic at its first synthesis, from a synthesis that
+keeps the units apart (``make synth-units``), on today's RTL at both engine
+counts. The flat netlists that the flow uses hold 17,650 cells at four engines
+and 13,377 cells (2,447.5 um2) at two. The plan's estimate of about 16,000
+cells at two engines scaled the four-engine top's sign-off count, and the
+synthesized count is that much lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, four engines
+     - flops, four engines
+     - cells, two engines
+     - flops, two engines
+   * - distributor
+     - 2,967
+     - 1,230
+     - 2,121
+     - 870
+   * - CDF port manager
+     - 9,482
+     - 4,001
+     - 7,195
+     - 3,309
+   * - merger
+     - 3,568
+     - 1,705
+     - 2,317
+     - 1,009
+   * - configuration ring, registers and crossings
+     - 1,786
+     - 628
+     - 1,681
+     - 554
+   * - reset stages, clock gates, engine edges
+     - 136
+     - 22
+     - 104
+     - 12
+   * - top, own logic
+     - 17,939
+     - 7,586
+     - 13,418
+     - 5,754
+
+The CDF port manager shrinks least, because its write buffer and its read and
+write channels do not depend on the engine count.
+
+Outline
+~~~~~~~
+
+The base engine (69.984 x 140.4 um) cannot serve, because two of them side by
+side give a die 143 um wide and 187 um high. The derivative's engine keeps the
+base engine's contents on a nearly square outline with its pins on its north
+edge only, and two of them stand side by side under the north band.
+
+A core about 96 um high holds two memories a column, so the six memories stand
+in three columns of two, each ``R0`` or ``MY``, never turned, because a memory
+turned ``R90`` lays its M4 supply rails along the M5 straps that feed it. The
+CDF banks stand in two columns facing each other across the adaptation (banks 0
+and 1 mirrored on the west edge, banks 2 and 3 in the second column), and the
+line and output buffers stand on the east edge, facing the context builder and
+the range coder. The north strip holds the ports' registers and the sequencer.
+With the base's 2 um halos and 1.404 um pin channels, and a halo on the second
+column's back, the columns take 5,490 um2 and leave 4,630 um2 beside them, which
+the engine's 2,544 um2 of synthesized cells fill to 54.9% (59.4% after
+routing), within the 60% rule. The CDF channel between the bank columns' pin
+channels is 19.44 um wide, which left the worst internal path 20.3 ps past zero
+where 17.3 um left it at 7.7 ps (runs, Engine for 8K30). The grid is the base
+engine's: M5 strap pairs centred on the global router's 0.57 um column
+boundaries, thin straps between the memory columns, M6 and M7 straps and supply
+pins on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - engine die
+     - 104.112 x 97.2 um (241 pitches of 0.432 um by 360 rows), core margins 0.54 um
+   * - top die
+     - 210.816 x 134.19 um, 28,290 um2, aspect 1.57
+   * - top core
+     - margins as the base (1.296 um west and east, 1.08 um south and north), 27,492 um2
+   * - north band
+     - 208.2 x 34.83 um (129 rows)
+   * - engines
+     - two abutting on the core's south edge, ``R0``
+
+Utilization is counted as for the block: the engines' memories and cells and
+the top's cells, flat, over the top's core. The derivative's top is narrower
+by two engines but holds most of the top's logic, so a band at the density
+that the base band routes at (33.4% on t29, 4,140 um2 of cells at placement
+on 12,396 um2 of rows) is 43.74 um high and gives a flat utilization of only
+57.7%. A band of 34.83 um gives 62%. Both outlines were placed and taken
+through the first global route on the derivative engine's views (runs, Outline
+of the 8K30 derivative's top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - band at the base's density
+     - 62% flat
+   * - die (um), aspect
+     - 210.816 x 143.10, 1.47
+     - 210.816 x 134.19, 1.57
+   * - band density at placement
+     - 33.9%
+     - 42.2%
+   * - flat utilization at placement, with and without the spares
+     - 57.7%, 57.4%
+     - 61.5%, 61.3%
+   * - WNS at placement and after global routing (ps)
+     - +82.2, +19.4
+     - +78.3, +36.6
+   * - overflow after the first global route
+     - 0
+     - 0
+
+The 62% outline routes as cleanly and times better, because the band is 72 um
+shorter than the base's and its buses cross one engine boundary instead of
+three, so M4 and M6 stay at 39% and 38% of their tracks over the die against
+42% on the base top. It is the proposed outline, at 62.7% flat after routing.
+The die-area goal joins the locked limits once the outline is fixed.
+
+Top floorplan and clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The band holds the distributor, the CDF port manager and the merger, with the
+ring in its west end, and one register strip of 14 um along each engine's north
+edge, as in the base. The clock is the base's design (Clocks, resets and modes)
+with one pair: a root buffer beside ``clk`` is the port net's only load, and a
+single buffer centred on the two engines' clock pins, on the root's output,
+drives both engines' gates and their facing subtrees, so no centre buffer
+stands above it. The band tree targets the engines' port-register arrival, with
+a tolerance of 8 ps at SS and FF, the facing registers within 9 ps of their
+target and the flat boundary skew within 22 ps. A synthesis clock gate whose
+registers spread over more than 60 um gets a twin beside the far group before
+the tree, because one such gate broke the 60 ps clock slew limit at TT on the
+first pass. Spare groups stand on the base's 25 um pitch at both levels, 12 in
+the engine and 8 at the top.
+
+The bench runs at two engines against cases that the model writes at two
+engines (``tests/cases/engines2/``), and every check that scales with the
+engine count takes its bound from it (Verification).
+
 Verification
 ------------
 
@@ -719,7 +903,7 @@ rules at every port. Its runs:
    * - run
      - checks
    * - ``+test=workload``
-     - sustained coding with every engine busy, measured over the ring from the status counters (``FIGURE sym_per_kcycle`` and ``FIGURE engines``) against the rate of Throughput and engine count. Its activity gives power.
+     - sustained coding with every engine busy, measured over the ring from the status counters (``FIGURE sym_per_kcycle`` and ``FIGURE engines``) against the rate of Throughput and engine count (1,991 at four engines, 996 at two, and 499.5 for each engine). Its activity gives power.
    * - ``+test=latency``
      - one record after the load, ``FIGURE first_symbol_cycles`` at most 10
    * - ``+test=random``
@@ -733,7 +917,7 @@ rules at every port. Its runs:
    * - ``+test=carry``
      - long runs of 0xFF bytes and carries into them, an output buffer filled by a stopped stream, and a tile end at a full packing window
    * - ``+test=tiles5``
-     - ``ENGINES`` + 1 tile starts, the waiting start counted
+     - more tiles than engines, each tile start that must wait for a free engine counted (one at four engines, three at two)
    * - ``+test=frames``
      - loads of sets just saved, with write responses delayed by hundreds of cycles
    * - ``+test=unequal``

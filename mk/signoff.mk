@@ -5,15 +5,20 @@ HANDOFF := $(BUILD)/handoff
 
 .PHONY: signoff handoff
 
-# every level from its sources to GDS, the timing ECO round, revision 1 of the top, the sign-off command on each
-# level and revision, then the project's own checks; each step runs whatever failed before
+# every level from its sources to GDS, the timing ECO round, revision 1 of the top and the 8K30 derivative's two
+# levels, the sign-off command on each level and revision, then the project's own checks on both blocks; each step
+# runs whatever failed before
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory flow eco revision1 revision1-timing || failed=1; \
+	$(MAKE) --no-print-directory derivative || failed=1; \
 	signoff run signoff/$(ENGINE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/$(REVISION1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/$(DERIVATIVE_ENGINE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/$(DERIVATIVE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory own-checks-8k30 || failed=1; \
 	exit $$failed
 
 # The views that chip integration takes: the engine's final routed database, and revision 1 of the top, the

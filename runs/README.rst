@@ -544,6 +544,46 @@ estimate.
      - 0
      - 4,316
      - Engine clock branch
+   * - e8k30a
+     - ``hse_engine_8k30``
+     - views
+     - +7.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 2,764
+     - Engine for 8K30, first layouts
+   * - e8k30b
+     - ``hse_engine_8k30``
+     - views
+     - +20.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,751
+     - Engine for 8K30, first layouts
+   * - t8k30a
+     - ``kimberley_hse_8k30``
+     - views
+     - +52.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,188
+     - First pass of the 8K30 derivative's top
+   * - t8k30b
+     - ``kimberley_hse_8k30``
+     - views
+     - +52.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,208
+     - First pass of the 8K30 derivative's top
 
 Slack of the same runs at the earlier stages, against the target of -45 ps
 before routing:
@@ -611,6 +651,22 @@ before routing:
      - +72.1
      - +42.3
      - +33.4
+   * - e8k30a
+     - +35.4
+     - +17.6
+     - +10.5
+   * - e8k30b
+     - +39.2
+     - +29.1
+     - +15.4
+   * - t8k30a
+     - +78.3
+     - +23.1
+     - +36.6
+   * - t8k30b
+     - +78.3
+     - +4.0
+     - +49.8
 
 ``make flow`` ran on four threads. It took 4 min 45 s for e4 and t3 from the
 RTL, 3 min 20 s for e5 from its clock tree and t4 from its synthesis, and
@@ -1155,6 +1211,42 @@ from the workload at TT.
      - 90.39
      - 27 min
      - Revision 1 as a metal-only ECO
+   * - e8k30b-s1
+     - ``hse_engine_8k30``
+     - FAIL
+     - ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power``, ``ir`` (the bench not yet at two engines)
+     - +20.5
+     - +5.1
+     - not measured
+     - 12 min
+     - Engine for 8K30, first layouts
+   * - t8k30b-s1
+     - ``kimberley_hse_8k30``
+     - FAIL
+     - ``bench``, ``coverage``, ``gatesim``, ``structure``, ``power``, ``ir``, ``levels``, ``goals``, ``record``
+     - +56.1
+     - +4.2
+     - not measured
+     - 17 min
+     - First pass of the 8K30 derivative's top
+   * - e8k30b-s2
+     - ``hse_engine_8k30``
+     - PASS
+     - 
+     - +20.5
+     - +5.1
+     - 21.78
+     - 12 min
+     - Engine for 8K30, first layouts
+   * - t8k30b-s2
+     - ``kimberley_hse_8k30``
+     - PASS
+     - 
+     - +56.1
+     - +4.2
+     - 48.69
+     - 17 min
+     - First pass of the 8K30 derivative's top
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -1249,6 +1341,13 @@ minutes with its flow, ECO round, revision 1 and own checks; their wall times
 give the longest check of each run. All three passed (28, 30 and 32 checks),
 each record check within its 2% of the figures of record, and the own checks
 passed 7 of 7.
+
+The 8K30 derivative's layouts e8k30a and e8k30b were made on six threads and
+t8k30a and t8k30b on four. e8k30b made again on eight threads gave the same
+placed, routed and final DEF and the same final timing. e8k30b-s1 and t8k30b-s1
+ran the testbench before it took the engine count, so every run at two engines
+met its watchdog; e8k30b-s2 and t8k30b-s2 are the same layouts with the
+testbench at two engines, on eight threads, both with ``--record``.
 
 Hand-off runs
 -------------

@@ -187,14 +187,31 @@ runs end on the watchdog after 250,000 cycles (``skip``, ``ring`` and
 ``reset_ring`` pass), so bench, gatesim, coverage and mutants fail, and power
 and ir have no workload.
 
+Sign-off at two engines
+-----------------------
+
+Once the testbench ran at two engines against the model's two-engine cases,
+e8k30b-s2 (the whole sign-off run with ``--record``, eight threads, 12 min)
+gave SIGNOFF PASS, 27 checks passed, on the same layout:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 209 s
+   PASS  power        3 of 3 items passed, 276 s
+   PASS  ir           2 of 2 items passed, 316 s
+   PASS  gatesim      24 of 24 items passed, 316 s
+   PASS  mutants      2 of 2 items passed, 362 s
+   SIGNOFF PASS hse_engine_8k30: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +20.5 ps at SS and hold +5.1 ps at FF, the workload gives 999
+symbols per 1,000 cycles, and the mutants are caught 27 of 30 and 20 of 20, with
+every line and branch covered. Sign-off gives 21.784 mW with the workload and a
+static drop of 0.168%. The project's own IR report reads 0.209% with the
+specified memory power (``make own-checks-8k30``).
+
 Not run or not met
 ------------------
 
-- Power and static IR drop are not measured, since the workload does not end at
-  two engines. The project's own IR report was not run.
-- The floorplan checks that read the top's DEF (utilization, engine
-  orientation, top pins and chains, layers, SLVT share) wait for the
-  derivative's top.
 - Input ports take 561 hold buffers (51.7 um2), where the base engine's
   input ports take 356, with the same constraints. The cause, presumably the
   port registers' clock arrival against the mean over a 104 um north strip,

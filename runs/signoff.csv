@@ -16,7 +16,11 @@ hse_engine,setup_slack_ns,0.021769
 hse_engine,synth_cells,15033
 hse_engine,timed_endpoints,17462
 hse_engine,wire_length_um,125818
+hse_engine_8k30,bench_engines,2
+hse_engine_8k30,bench_first_symbol_cycles,7
 hse_engine_8k30,bench_line_buffer_stall_cycles,462
+hse_engine_8k30,bench_sym_per_kcycle,999
+hse_engine_8k30,bench_unequal_sym_per_kcycle,599
 hse_engine_8k30,cell_area_um2,2750.81
 hse_engine_8k30,core_area_um2,9903.44
 hse_engine_8k30,die_area_um2,10119.7
@@ -24,6 +28,7 @@ hse_engine_8k30,excepted_endpoints,0
 hse_engine_8k30,exceptions,2
 hse_engine_8k30,hold_slack_ns,0.005133
 hse_engine_8k30,period_ns,0.909
+hse_engine_8k30,power_mw,21.7844
 hse_engine_8k30,setup_slack_ns,0.020484
 hse_engine_8k30,synth_cells,15033
 hse_engine_8k30,timed_endpoints,17470
@@ -48,6 +53,26 @@ kimberley_hse,sym_per_kcycle_per_engine,499.75
 kimberley_hse,synth_cells,17646
 kimberley_hse,timed_endpoints,35122
 kimberley_hse,wire_length_um,303960
+kimberley_hse_8k30,bench_engines,2
+kimberley_hse_8k30,bench_first_symbol_cycles,7
+kimberley_hse_8k30,bench_line_buffer_stall_cycles,462
+kimberley_hse_8k30,bench_sym_per_kcycle,999
+kimberley_hse_8k30,bench_unequal_sym_per_kcycle,599
+kimberley_hse_8k30,cell_area_um2,3207.79
+kimberley_hse_8k30,core_area_um2,7140
+kimberley_hse_8k30,die_area_um2,28289.4
+kimberley_hse_8k30,die_aspect,1.57103
+kimberley_hse_8k30,excepted_endpoints,192
+kimberley_hse_8k30,exceptions,6
+kimberley_hse_8k30,hold_slack_ns,0.004227
+kimberley_hse_8k30,max_delays_ns,0.909
+kimberley_hse_8k30,period_ns,0.909
+kimberley_hse_8k30,power_mw,48.6943
+kimberley_hse_8k30,setup_slack_ns,0.056101
+kimberley_hse_8k30,sym_per_kcycle_per_engine,499.5
+kimberley_hse_8k30,synth_cells,13375
+kimberley_hse_8k30,timed_endpoints,26180
+kimberley_hse_8k30,wire_length_um,160880
 kimberley_hse_eco1,bench_engines,4
 kimberley_hse_eco1,bench_first_symbol_cycles,7
 kimberley_hse_eco1,bench_line_buffer_stall_cycles,462

@@ -155,6 +155,27 @@ block's measured 20.86 mW each and the top's cells at 5.0 mW spread by area
 mV on VSS (1.36%), against the top's share of 2.5%. The same estimate on t29
 gives its signed-off 5.85 and 10.3 mV.
 
-Not checked here: the scan shift simulation through the top's chains, the
-input-port hold buffers against the four-engine top, and the power of the
-workload.
+Once the testbench ran at two engines and the four names left the allow list,
+t8k30b-s2 (the whole sign-off run with ``--record``, eight threads) gave
+SIGNOFF PASS, 29 checks passed, on the same layout, with e8k30b-s2 as the
+engine's run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 47 s
+   PASS  ir           2 of 2 items passed, 349 s
+   PASS  gatesim      24 of 24 items passed, 439 s
+   PASS  drc          3 of 3 items passed, 610 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS kimberley_hse_8k30: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +56.1 ps at SS and hold +4.2 ps at FF, power 48.694 mW with both
+engines, and the static drop 1.424% (9.97 mV) against the top's share of 2.5%,
+close to the estimate above. The project's own checks at two engines
+(``make own-checks-8k30``) pass 6 of 6: the scan shift through all 14 chains,
+flat setup +28.8 ps and hold +5.1 ps with the boundary skew at 10.8 ps, the
+clock trees, and the drop with the specified memory power (0.209% in the
+engine, 0.358% at the top).
+
+Not checked here: the input-port hold buffers against the four-engine top.
