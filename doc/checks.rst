@@ -131,6 +131,13 @@ The worst hold path is a scan link in the CDF port manager. The worst pair is
 engine 3's ``cfg_frame_intra`` against the distributor's edge register that
 feeds it, 15.3 ps apart at SS.
 
+``make own-checks-8k30`` runs the scan shift, flat timing, clock trees and IR on
+the 8K30 derivative's layouts (e8k30b with t8k30b), with the derivative's
+design file and two-engine cases. Its flat sessions read setup +28.8 ps
+(engine 0's range coder), hold +5.1 ps (a scan link in the merger) and a worst
+boundary pair 10.8 ps apart, none of 1,124 over 22 ps, and all 14 chains shift
+right.
+
 Clock trees
 -----------
 
