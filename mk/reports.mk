@@ -8,6 +8,8 @@ hold_view_corner.SS := ss
 hold_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(HOLD_CORNER)_nldm_*.lib*)))))
 hold_file = $(REPORT_DIR)/hold_$(1)_$(2)
+# a level's constraints: the 8K30 derivative's levels take those of the block's levels
+level_sdc = constraints/$(patsubst %_8k30,%,$(1)).sdc
 
 # $(call hold_session,level,stage,database,earlier stages,more settings)
 # each session writes the names that it found, and a stage counts as its own only those no earlier stage named
@@ -19,7 +21,7 @@ hold_session = HOLD_DB=$(3) HOLD_STAGE=$(2) \
 # scan chains, and the clock arrivals at their flops
 hold_chains = HOLD_CHAINS=$(BUILD)/$(1)/reports/asap7/$(1)/base/scan_chains.rpt HOLD_CORNER=$(HOLD_CORNER) \
   HOLD_LIBS="$(hold_libs) $(subst CORNER,$(hold_view_corner.$(HOLD_CORNER)),$(VIEW_LIBS.$(1)))" \
-  HOLD_SDC=constraints/$(1).sdc HOLD_SPEF=$(2)
+  HOLD_SDC=$(call level_sdc,$(1)) HOLD_SPEF=$(2)
 
 # $(eval $(call hold_report,design,short name))
 define hold_report
@@ -43,9 +45,28 @@ endef
 
 $(eval $(call hold_report,$(ENGINE),engine))
 $(eval $(call hold_report,$(TOP),top))
+$(eval $(call hold_report,hse_engine_8k30,engine8k30))
 
 .PHONY: hold-report
 hold-report: hold-report-engine hold-report-top
 
-hold-report hold-report-engine hold-report-top: \
+hold-report hold-report-engine hold-report-top hold-report-engine8k30: \
   override NUM_CORES = $(HOLD_THREADS)
+
+# hold at an engine's input ports, port by port, on its routed database at the hold corner (HOLD_CORNER)
+# $(eval $(call port_hold_report,design,short name))
+define port_hold_report
+.PHONY: port-hold-$(2)
+port-hold-$(2): override NUM_CORES = $(HOLD_THREADS)
+port-hold-$(2):
+	@mkdir -p $(REPORT_DIR)
+	PORT_HOLD_DB=$(call results,$(1))/6_final.odb PORT_HOLD_SDC=$(call level_sdc,$(1)) \
+	  PORT_HOLD_SPEF=$(call results,$(1))/6_final.spef \
+	  PORT_HOLD_LIBS="$(hold_libs) $(subst CORNER,$(hold_view_corner.$(HOLD_CORNER)),$(VIEW_LIBS.$(1)))" \
+	  PORT_HOLD_OUT=$(REPORT_DIR)/port_hold_$(1)_$(HOLD_CORNER).txt \
+	  $$(call layout_script,scripts/port_hold.tcl,$(REPORT_DIR)/port_hold_$(1)_$(HOLD_CORNER).log)
+	@cat $(REPORT_DIR)/port_hold_$(1)_$(HOLD_CORNER).txt
+endef
+
+$(eval $(call port_hold_report,$(ENGINE),engine))
+$(eval $(call port_hold_report,hse_engine_8k30,engine8k30))

@@ -213,9 +213,10 @@ Not run or not met
 ------------------
 
 - Input ports take 561 hold buffers (51.7 um2), where the base engine's
-  input ports take 356, with the same constraints. The cause, presumably the
-  port registers' clock arrival against the mean over a 104 um north strip,
-  was not traced.
+  input ports take 356, with the same constraints. Traced later (Input-port
+  hold buffers of the 8K30 derivative's engine): the capture clocks are not
+  late; the CDF load-data registers stand 44 um from their pins against 89 um
+  in the base engine, so their wires give less delay.
 - The scan inputs' first flops still bound setup (+20.3 ps at SS), about as on
   the base engine, whose worst is a scan output.
 - Flat timing with the derivative's top, and the engine's timing model check
