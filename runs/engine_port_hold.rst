@@ -132,11 +132,15 @@ the buffers. The count therefore follows from the outline, not from a fault of
 the clock tree or of the constraints. The buffers take 51.7 um2, 1.9% of the
 engine's cell area, and the engine's hold at sign-off is +5.1 ps (e8k30b-s2).
 
+At SS the same reports (``HOLD_CORNER=SS``) give the ports' worst hold slack
+as +12.9 ps in the derivative and +20.3 ps in the base engine, with every
+capture clock within 8.0 ps after its reference, so FF is the corner that sets
+the buffers.
+
 What was not done
 -----------------
 
 The budget stays as it is. A minimum input delay above 0 on ``cdfl_data``
 would take buffers off the engine only by giving that hold delay to the top's
 wiring, and the top's port registers and their paths into the engines were not
-measured for it. The figures are at FF only; SS hold was not traced port by
-port.
+measured for it.
