@@ -1247,6 +1247,51 @@ from the workload at TT.
      - 48.69
      - 17 min
      - First pass of the 8K30 derivative's top
+   * - e22-r2
+     - ``hse_engine``
+     - PASS (release)
+     - 
+     - +21.8
+     - +5.8
+     - 20.70
+     - 8 min
+     - Spare cells
+   * - t29-r2
+     - ``kimberley_hse``
+     - PASS (release)
+     - 
+     - +66.7
+     - +4.8
+     - 90.08
+     - 20 min
+     - Engine clock branch
+   * - t29r1-r2
+     - ``kimberley_hse_eco1``
+     - PASS (release)
+     - 
+     - +66.7
+     - +4.8
+     - 90.08
+     - 20 min
+     - Revision 1 as a metal-only ECO
+   * - e8k30b-r1
+     - ``hse_engine_8k30``
+     - PASS (release)
+     - 
+     - +20.5
+     - +5.1
+     - 21.78
+     - 7 min
+     - Engine for 8K30, first layouts
+   * - t8k30b-r1
+     - ``kimberley_hse_8k30``
+     - PASS (release)
+     - 
+     - +56.1
+     - +4.2
+     - 48.69
+     - 15 min
+     - First pass of the 8K30 derivative's top
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -1348,6 +1393,32 @@ placed, routed and final DEF and the same final timing. e8k30b-s1 and t8k30b-s1
 ran the testbench before it took the engine count, so every run at two engines
 met its watchdog; e8k30b-s2 and t8k30b-s2 are the same layouts with the
 testbench at two engines, on eight threads, both with ``--record``.
+
+e22-r2, t29-r2, t29r1-r2, e8k30b-r1 and t8k30b-r1 are the sign-off steps of
+one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean checkout
+of commit 4c2a3bd beside the locked limits, on a new machine, with eight
+sign-off jobs, which took 90 minutes with its flow, ECO round, revision 1, the
+derivative's two levels and both blocks' own checks; their wall times give the
+longest check of each run. All five passed with the release bars (27, 29, 32,
+28 and 30 checks), each record check within its 2% of the figures of record.
+The flow rebuilt the final DEF of each of the five layouts identical to the one
+that CI built beside it from another clean clone. The checkout had no locked
+folder beside it when the first two runs started, so their ``lock`` check was
+not applicable; ``signoff lock`` in that checkout then gave LOCK PASS (0 of 110
+locked files missing or changed), and the last three runs passed ``lock``. The
+own checks passed 7 of 7 on the four-engine block (flat setup +8.9 ps, hold
++5.1 ps, boundary skew 15.3 ps; drop 0.127% and 0.625%) and 6 of 6 on the
+derivative (flat setup +28.8 ps, hold +5.1 ps, boundary skew 10.8 ps; drop
+0.209% and 0.358%).
+
+The workload's power of the four-engine levels reads 20.70 mW (engine) and
+90.08 mW (top) where release 1.3 recorded 20.78 and 90.39. The layouts and
+slacks are the same. The testbench now ends the workload run with the status
+capture check of the ring (design review V19), which takes 250 ns after the
+last packet: on e22 the workload ran 59,248 ns for 1,226.3 nJ, where the same
+layout with release 1.3's testbench (power check alone, ``--only power``, on a
+clean checkout of c31c169) ran 58,998 ns for 1,225.9 nJ and read 20.78 mW. The
+energy is the same and the mean power 0.4% lower.
 
 Hand-off runs
 -------------
