@@ -252,9 +252,16 @@ set old_d [$flop_d getNet]
 foreach bit {0 1 2 3 4 5 6 7} {
   set address_n($bit) [register_output "u_ring.hit_address\\\[$bit\\\]*"]
 }
-set valid_n [gate_output {^INV} [list [port_signal ring_in_valid]]]
-set payload_read_n [gate_output {^OR3} [list $valid_n [register_output {u_ring.data_phase*}] \
-  [register_output {u_ring.hit_read*}]]]
+set valid [port_signal ring_in_valid]
+set valid_n [gate_output {^INV} [list $valid]]
+set data_phase_n [register_output {u_ring.data_phase*}]
+set hit_read_n [register_output {u_ring.hit_read*}]
+# synthesis forms the inverted payload read either as an OR3 of the inverted terms or as an inverter after an AND3
+if {[catch {gate_output {^OR3} [list $valid_n $data_phase_n $hit_read_n]} payload_read_n]} {
+  set payload_read [gate_output {^AND3} [list $valid [gate_output {^INV} [list $data_phase_n]] \
+    [gate_output {^INV} [list $hit_read_n]]]]
+  set payload_read_n [gate_output {^INV} [list $payload_read]]
+}
 set upper_zero [gate_output {^AND4} [lmap bit {4 5 6 7} {set address_n($bit)}]]
 set address_2 [gate_output {^INV} [list $address_n(2)]]
 set bits_3_2 [gate_output {^AND2} [list $address_n(3) $address_2]]
