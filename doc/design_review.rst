@@ -100,8 +100,8 @@ A second review of the fixed plan found four more cases.
    * - S2
      - A tile ends, and a new tile with the same tag starts on another engine while back-pressure still holds the old tile's last beats. The two packets of one TDEST interleave.
      - high
-     - A tile start waits while an engine still owns its tag, until that tile's TLAST beat has been taken.
-     - ``+test=tagreuse``
+     - A tile start waits while an engine still owns its tag, until that tile's TLAST beat has been taken. The save's write responses do not hold the tag.
+     - ``+test=tagreuse``, both cases
    * - S3
      - A short tile saves into a set that a tile started earlier is still loading, so the load can read adapted rows.
      - high

@@ -1,6 +1,6 @@
 --- a/tb/kimberley_hse_tb.sv
 +++ b/tb/kimberley_hse_tb.sv
-@@ -44,12 +44,17 @@
+@@ -47,12 +47,17 @@
    localparam logic [7:0] REG_STATUS_SEL = 8'h04;
    localparam logic [7:0] REG_STATUS_LO = 8'h05;
    localparam logic [7:0] REG_STATUS_HI = 8'h06;
@@ -18,7 +18,7 @@
    localparam logic [1:0] RING_ANY = 2'd0;
    localparam logic [1:0] RING_EXACT = 2'd1;
    localparam logic [1:0] RING_CAPTURE = 2'd2;
-@@ -657,16 +662,16 @@
+@@ -666,16 +671,16 @@
        report_error($sformatf("load %0d burst %0d: address 0x%010x, expected 0x%010x",
                               load, burst, cdf_araddr, tile_load_address[load] + 40'(256 * burst)));
      if (burst == 0) begin
@@ -37,10 +37,10 @@
 -      engine_tile[cdf_arid] = load;
 +                               load, tile_tag[load], cdf_arid[2:0], previous, tile_tag[previous]));
 +      engine_tile[cdf_arid[2:0]] = load;
+       tile_read_cycle[load] = core_cycle;
        for (int t = 0; t < load; t++)
-         if (tile_tag[t] == tile_tag[load] && !tile_freed[t])
-           report_error($sformatf("load of tile %0d while tile %0d of the same tag %0d is not finished",
-@@ -676,9 +681,13 @@
+         if (tile_tag[t] == tile_tag[load] && !tile_streamed[t])
+@@ -686,9 +691,13 @@
              && sets_overlap(tile_save_address[save_tile[j]], tile_load_address[load]))
            report_error($sformatf("load of 0x%010x starts before the earlier save to 0x%010x has all its responses",
                                   tile_load_address[load], tile_save_address[save_tile[j]]));
@@ -57,7 +57,7 @@
    endtask
  
    task automatic take_read_data();
-@@ -711,8 +720,9 @@
+@@ -721,8 +730,9 @@
                               save, tile_tag[t], burst, cdf_awaddr, tile_save_address[t] + 40'(256 * burst)));
      if (burst == 0) begin
        save_id[save] = cdf_awid;
@@ -69,7 +69,7 @@
        for (int k = 0; k < tile_count; k++)
          if (tile_start_record[k] < tile_end_record[t] && !tile_loaded[k]
              && sets_overlap(tile_load_address[k], tile_save_address[t]))
-@@ -721,6 +731,9 @@
+@@ -731,6 +741,9 @@
      end else if (cdf_awid !== save_id[save]) begin
        report_error($sformatf("save %0d burst %0d: ID %0d, the save began with %0d", save, burst, cdf_awid, save_id[save]));
      end
@@ -79,7 +79,7 @@
    endtask
  
    task automatic take_write_response();
-@@ -2134,6 +2147,7 @@
+@@ -2227,6 +2240,7 @@
  
      // the configuration survives in the ring but is no longer valid in the core
      ring_expect(REG_CONFIG, 16'h0003, {14'd0, case_config}, "CONFIG after the core reset");
@@ -87,7 +87,7 @@
      ring_poll(REG_STATE, 16'h0001, 16'h0000, "STATE after the core reset");
      wait_core_cycles(200);
      if (records_taken != 0)
-@@ -2222,6 +2236,7 @@
+@@ -2315,6 +2329,7 @@
      ring_expect(REG_STATUS_HI, 16'hFFFF, 16'h0000, "STATUS_HI after the ring reset");
      ring_expect(REG_COMMAND, 16'hFFFF, 16'h0000, "COMMAND after the ring reset");
      ring_expect(REG_STATE, 16'h0006, 16'h0000, "STATE after the ring reset");
@@ -95,7 +95,7 @@
      repeat (50) @(posedge ring_clk);
      ring_expect(REG_STATUS_LO, 16'hFFFF, 16'h0000, "STATUS_LO 50 cycles after the ring reset");
      ring_expect(REG_STATUS_HI, 16'hFFFF, 16'h0000, "STATUS_HI 50 cycles after the ring reset");
-@@ -2273,6 +2288,7 @@
+@@ -2366,6 +2381,7 @@
      ring_expect(REG_STATUS_LO, 16'hFFFF, 16'h0000, "STATUS_LO at reset");
      ring_expect(REG_STATUS_HI, 16'hFFFF, 16'h0000, "STATUS_HI at reset");
      ring_expect(REG_COMMAND, 16'hFFFF, 16'h0000, "COMMAND at reset");
@@ -103,7 +103,7 @@
  
      // registers, writes to read-only and unmapped addresses
      ring_write(REG_ID, 16'h1234);
-@@ -2285,7 +2301,10 @@
+@@ -2378,7 +2394,10 @@
      ring_write(REG_STATUS_HI, 16'hBEEF);
      ring_expect(REG_STATUS_LO, 16'hFFFF, 16'h0000, "STATUS_LO after a write");
      ring_expect(REG_STATUS_HI, 16'hFFFF, 16'h0000, "STATUS_HI after a write");
@@ -115,7 +115,7 @@
        ring_write(8'(a), 16'hA5A5);
        ring_expect(8'(a), 16'hFFFF, 16'h0000, $sformatf("unmapped address %02x", a));
      end
-@@ -2395,6 +2414,7 @@
+@@ -2488,6 +2507,7 @@
      waited = 0;
      ring_poll(REG_STATE, 16'h0001, 16'h0000, "STATE after a core reset");
      ring_expect(REG_CONFIG, 16'h0003, {14'd0, case_config}, "CONFIG after a core reset");

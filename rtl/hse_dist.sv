@@ -95,7 +95,9 @@ module hse_dist #(
     kind = head_data[1:0];
     for (int e = 0; e < ENGINES; e++) begin
       engine_free[e] = !engine_open[e] && !engine_closing[e];
-      tag_owner[e] = !engine_free[e] && tag[e] == head_tile;
+      // an engine owns its tag from binding until its tile's last stream beat has been taken; the save's
+      // write responses keep the engine from being free, but not its tag (Interface, Records and tiles)
+      tag_owner[e] = (engine_open[e] || (engine_closing[e] && !closing_sent[e])) && tag[e] == head_tile;
       tag_open[e] = engine_open[e] && tag[e] == head_tile;
       has_credit[e] = credit[e] != 3'd0;
     end

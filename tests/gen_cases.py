@@ -490,6 +490,31 @@ def case_tagreuse(summary):
     write_case("tagreuse", cfg, stream, memory, summary)
 
 
+def case_tagrelease(summary):
+    """Tag 5 codes one superblock on engine 0 and is started again with the next sets.
+
+    The sets lie near the top of the memory model's 1 MB, and no set overlaps another, so only the
+    tag's ownership can hold back the second tile's load.
+    """
+    rng = random.Random(116)
+    cfg = INTER_SEG
+    memory = {}
+    loads = (set_address(0x70), set_address(0x71))
+    saves = (set_address(0x78), set_address(0x79))
+    fill_sets(rng, memory, [address // model.SET_BYTES for address in loads])
+    tiles = []
+    for load, save in zip(loads, saves):
+        # five blocks or more, so that the engine's queue fills behind the tile start
+        blocks = []
+        while len(blocks) < 5:
+            blocks = tile_blocks(rng, cfg, 1, SPLIT_MORE)
+        tiles.append(Tile(5, load, save, 1, blocks, cfg))
+    stream = []
+    for tile in tiles:
+        stream += [tile.start()] + [(tile.tag, record) for record in tile.records] + [tile.end()]
+    write_case("tagrelease", cfg, stream, memory, summary)
+
+
 def case_segintra(summary):
     rng = random.Random(110)
     cfg = INTRA_SEG
@@ -874,6 +899,7 @@ def main():
     case_handover(summary)
     case_stallend(summary)
     case_queuelimit(summary)
+    case_tagrelease(summary)
     print("%-10s %8s %8s %8s %8s" % ("case", "records", "symbols", "bytes", "tiles"))
     for name, records, symbols, count, packets, run in summary:
         print("%-10s %8d %8d %8d %8d" % (name, records, symbols, count, packets))
