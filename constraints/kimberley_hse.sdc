@@ -26,6 +26,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# the held status word counts both clocks' latencies, so that it settles at its first stage before the acknowledge
+# leaves the core; the ring takes the word a ring period after it sees the acknowledge
+set_max_delay -from [get_cells u_ring.status_hold*] -to [get_cells u_ring.u_status_hold_sync.first_stage*] 909
+
 # scan enable
 if {$mode eq "func"} {
     # capture is timed with scan_en low

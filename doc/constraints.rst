@@ -180,15 +180,33 @@ Exceptions
    * - ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both ways
      - both
      - hold has no meaning between asynchronous clocks
+   * - ``set_max_delay 909`` from ``u_ring.status_hold`` to the first stage of its synchronizer
+     - both
+     - the status word must settle before the ring's sample of it, with the skew between the two clock trees counted
 
 Every signal that crosses between the clocks goes through an ``hse_sync``
 two-flop synchronizer. That includes the data of the four-phase handshakes,
-which is held stable while the request is up. The bound of 909 ps, one core period, keeps the skew between
-held data and its request below one sample period of either clock. The
-receiving side uses the data at least one period of its own clock after the
-synchronized request is seen, so data that arrives within the bound is stable
-when it is taken. No clock groups or full false paths are used, because they
-would remove that bound.
+which is held stable while its request or acknowledge is up. Every crossing path
+is bounded to 909 ps, one core period, without the clocks' latencies.
+
+From the ring to the core, the command with its configuration and the status
+selection are written one ring period before their request rises. The core
+takes them in the cycle in which it sees the synchronized request, so they have
+been stable at their first stages for 10 ns less the bound.
+
+From the core to the ring, the status word is written one core period before
+its acknowledge rises. The ring takes the word one ``ring_clk`` cycle after it
+sees the synchronized acknowledge, so it takes the sample that the word's first
+stage made one ring period after the edge at which the acknowledge was first
+seen. The word's own bound counts both clocks' latencies, so the word settles at
+its first stage within a core period of its launch, before the acknowledge is
+launched, and the ring period is left for the acknowledge's path, the ring
+tree's skew between the two first stages and metastability. Sign-off reports
+the word's slack against this bound. The acknowledges and the valid flag of the
+committed configuration are single bits that carry no data.
+
+No clock groups or full false paths are used, because they would remove the
+bounds.
 
 The flow, which reads the files without a mode, sets three more that sign-off
 never reads.

@@ -54,6 +54,7 @@ module hse_ring #(
   logic [1:0]  command_config;
   logic        status_pending;
   logic        status_req;
+  logic        status_take;
   logic        command_ack_ring;
   logic        status_ack_ring;
   logic        config_valid_ring;
@@ -128,6 +129,7 @@ module hse_ring #(
       command_req <= 1'b0;
       status_pending <= 1'b0;
       status_req <= 1'b0;
+      status_take <= 1'b0;
     end else begin
       ring_out_valid <= ring_in_valid;
       if (ring_in_valid) begin
@@ -159,10 +161,16 @@ module hse_ring #(
       end else begin
         status_pending <= 1'b0;
       end
+      // the word is taken one ring_clk cycle after the acknowledge is seen, so its synchronizer's first stage
+      // sampled it a full ring period after the edge at which the acknowledge's first stage first saw the
+      // acknowledge, which left the core one core period after the word (Constraints, Exceptions)
       if (status_pending) begin
         status_req <= 1'b1;
       end else if (status_req && status_ack_ring) begin
         status_req <= 1'b0;
+      end
+      status_take <= status_req && status_ack_ring;
+      if (status_take) begin
         status_word <= status_hold_ring;
       end
     end

@@ -60,12 +60,12 @@ lib = { slow = "build/hse_engine/views/hse_engine_ss.lib", typical = "build/hse_
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.command_req", "u_ring.command_bits", "u_ring.command_config", "u_ring.status_req", "u_ring.select_unit", "u_ring.select_word"]
-reason = "ring to core: the command and status-read requests and the data that they hold stable each pass a two-flop hse_sync, and the core takes the data only after its request is seen"
+reason = "ring to core: the command and status-read requests and the data that they hold stable each pass a two-flop hse_sync; the data is written one ring period before its request rises, and the core takes it when it sees the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.command_ack", "u_ring.status_ack", "u_ring.config_valid", "u_ring.status_hold"]
-reason = "core to ring: the acknowledges, the valid flag of the committed configuration and the held status word each pass a two-flop hse_sync, and the ring takes the word only after the acknowledge is seen"
+reason = "core to ring: the acknowledges, the valid flag of the committed configuration and the held status word each pass a two-flop hse_sync; the word is written a core period before its acknowledge rises, its paths to the first stage are bounded to 909 ps with both clocks' latencies counted, and the ring takes it one ring_clk cycle after it sees the synchronized acknowledge"
 
 [[allow]]
 what = "constant_output"
