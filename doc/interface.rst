@@ -111,14 +111,18 @@ Records and tiles
 
 A tile is the records of one tag from a tile start to its tile end. The
 distributor binds a tile start to the lowest engine that is free, and sends the
-tile's later records to that engine in the order they were taken. An engine is
-free once its last tile's save has all its write responses and that tile's last
-stream beat has been taken. A tile start waits at the port, with ``mi_ready``
-low, while no engine is free or while an engine still owns its tag; each tile
-start that waits is counted once in the top's status. At most ``ENGINES`` tiles
-are open at once: mode decision must end a tile before it opens one more, or the
-port stalls for good. At two engines (the 8K30 derivative) a record of a third
-open tile blocks the records that would close the first two.
+tile's later records to that engine in the order they were taken. The engine
+owns the tile's tag from the binding until the tile's last stream beat has been
+taken. The save's write responses do not hold the tag, but the engine is free
+again only once the save has all of them and the last beat has been taken.
+
+A tile start that finds no engine free, or its tag owned by an engine, is taken
+and waits in the distributor. The port takes at most one more record, then
+holds ``mi_ready`` low until the tile start is bound. Each tile start that waits
+is counted once in the top's status. At most ``ENGINES`` tiles are open at once:
+mode decision must end a tile before it opens one more, or the port stalls for
+good. At two engines (the 8K30 derivative) a record of a third open tile blocks
+the records that would close the first two.
 
 Each engine queues four records. A record whose engine's queue is full holds the
 port, and records behind it for other engines wait too. The full rate of
@@ -139,7 +143,7 @@ Ordering
    * - a CDF load against an earlier save to an overlapping 8 KB set
      - the load's first read waits until every write response of the save has arrived
    * - a CDF save against an earlier load of an overlapping set
-     - the save's first write waits until the load's last read data has arrived
+     - the save's first write address and write data wait until the load's last read data has arrived
    * - two loads, or two saves
      - served one at a time in the order of their tile start or tile end records
    * - an engine's output buffer, read and write in one cycle
@@ -163,10 +167,12 @@ bytes (INCR, ``arsize`` 4); beat ``2r`` is bits 127:0 of row ``r`` and beat
 strobe set. From revision 1, ``arid`` and ``awid`` are 8 plus the engine's
 number, because the chip's CDF fabric port is shared with another manager,
 which owns IDs 0 to 7; on the base layout (revision 0) they are the engine's
-number. ``rid`` and ``bid`` are not read. Loads are served one at a time and
-saves one at a time, and a load and a save may run at once. At most four read
-bursts and four write bursts are outstanding. An error response is counted and
-otherwise ignored; the data is used as it arrives.
+number. ``rid`` and ``bid`` are not read. Loads are served one at a time, and
+so are saves. A load's first read address waits for the last read data of the
+load before it, and a save's first write for every write response of the save
+before it. A load and a save may run at once. At most four read bursts and four
+write bursts are outstanding. An error response is counted and otherwise
+ignored; the data is used as it arrives.
 
 Reset
 -----
@@ -179,22 +185,28 @@ freed, queued records and coded bytes are lost, and the counters are cleared.
 Outstanding AXI4 transactions and the stream's packet are abandoned, since the
 neighbours reset their side with the same signal. The core's copy of the
 configuration becomes invalid, and ``mi_ready`` stays low until a commit from
-the ring arrives. The ring's registers and its traffic are not disturbed. A
-command that is in progress when ``rst_n`` is asserted is acknowledged to the
-ring without effect, and so is a command request that is already high when the
-core leaves reset, since at power-up it may be a random state of the ring's
-flops. Software reads ``STATE`` bit 0 and commits again.
+the ring arrives. The ring's registers and its traffic are not disturbed.
+
+A command that the ring took more than two ``ring_clk`` cycles before ``rst_n``
+is released is acknowledged without effect. That covers a command in progress
+at the reset, and a request left high by the ring's state at power-up. One
+taken in the last two ``ring_clk`` cycles may take effect, and ``STATE`` bit 0
+shows whether a commit did. Software reads that bit after a core reset and
+commits again. A status read in progress at a core reset still completes, and
+its word may be 0.
 
 ``ring_rst_n`` alone returns the ring's registers to their reset values and drops
 a ring packet in progress. The core goes on coding with its last committed
 configuration. A command or status read in progress is abandoned, and its
 answer is not delivered.
 
-While a domain is in reset its ports take no transfer: ``mi_ready``,
-``bs_tvalid``, ``cdf_arvalid``, ``cdf_awvalid``, ``cdf_wvalid`` and
-``ring_out_valid`` are 0, and ``cdf_rready`` and ``cdf_bready`` are 0. A transfer
-in the first cycle after reset ends is taken as usual, except that ``mi_ready``
-waits for the first commit after a core reset.
+While a domain is in reset its ports take no transfer. From the first clock
+edge that samples the reset low, ``mi_ready``, ``bs_tvalid``, ``cdf_arvalid``,
+``cdf_awvalid``, ``cdf_wvalid`` and ``ring_out_valid`` are 0, and ``cdf_rready``
+and ``cdf_bready`` are 0. A transfer in the first cycle after reset ends is
+taken as usual, except that ``mi_ready`` waits for the first commit after a core
+reset. A ring word may arrive in the first ``ring_clk`` cycle in which
+``ring_rst_n`` is high.
 
 Configuration ring
 ------------------
@@ -242,11 +254,11 @@ passes on. Other headers are passed on with ``hops`` decremented when not 0.
      - ``COMMAND``
      - write
      - 0
-     - bit 0 commit ``CONFIG`` to the core, bit 1 snapshot the status counters, bit 2 clear them; reads 0
+     - bit 0 commit ``CONFIG`` to the core, bit 1 snapshot the status counters, bit 2 clear them; reads 0. A write of 0 is no command. Bits may be combined, and a snapshot with a clear holds the counts before the clear. A clear keeps the last snapshot.
    * - 0x03
      - ``STATE``
      - read
-     - 0
+     - 0; bit 0 follows the core
      - bit 0 the core holds a valid configuration, bit 1 a command is in progress, bit 2 a status read is in progress
    * - 0x04
      - ``STATUS_SEL``
@@ -269,9 +281,11 @@ passes on. Other headers are passed on with ``hops`` decremented when not 0.
      - 0x0001
      - layout revision, from revision 1; writes are ignored. Revision 0, the base layout, leaves 0x07 unimplemented, so it reads 0
 
-Other addresses read 0 and ignore writes. A command or status read written while
-one is in progress is dropped; software polls ``STATE`` first. A commit, snapshot
-or clear takes effect in the core within 10 ``ring_clk`` cycles.
+Other addresses, and bits that no field names, read 0 and ignore writes. A
+command written while a command is in progress, or a status read written while
+a status read is, is dropped. The two kinds run independently, and software
+polls ``STATE`` before it writes either. A commit, snapshot or clear takes
+effect in the core within 10 ``ring_clk`` cycles.
 
 .. list-table:: Status words of an engine (snapshot values)
    :header-rows: 1
@@ -291,11 +305,11 @@ or clear takes effect in the core within 10 ``ring_clk`` cycles.
    * - 5
      - cycles waiting for the CDF load
    * - 6
-     - largest latency from a record taken to its first symbol coded, in cycles
+     - largest latency from a record taken to its first symbol coded, in cycles; a record's wait between the port and its engine counts at most 18 cycles
    * - 7
      - tiles coded
 
-.. list-table:: Status words of the top (unit 7)
+.. list-table:: Status words of the top (unit 7, snapshot values)
    :header-rows: 1
 
    * - word
@@ -309,4 +323,5 @@ or clear takes effect in the core within 10 ``ring_clk`` cycles.
    * - 3
      - records dropped (no open tile for their tag, or an illegal kind)
 
-Counters wrap at 2^32, except the latency, which holds its largest value.
+A unit without an engine, and top words 4 to 7, read 0. Counters wrap at
+2^32, except the latency, which holds its largest value.

@@ -36,7 +36,7 @@ two cycles, so at 1.1 GHz it gives 0.55 Gsymbols/s.
      - 8K60 (2.19 Gsymbols/s)
 
 Four engines have 0.5% in hand. At 1.1 GHz the block must code 1,991 symbols
-per 1,000 cycles, out of a peak of 2,000, and each engine at least 500. Stalls
+per 1,000 cycles, out of a peak of 2,000, and each engine at least 499.5. Stalls
 during sustained coding may therefore cost at most 9 symbol slots per 1,000
 cycles over the whole block.
 
@@ -925,7 +925,7 @@ rules at every port. Its runs:
    * - ``+test=skip``
      - superblocks of skip blocks, line-buffer stalls against the bound of Pipeline and latency
    * - ``+test=tagreuse``
-     - a tile tag reused while the old tile's packet is held by back-pressure
+     - a tile tag reused while the old tile's packet is held by back-pressure, then after a core reset a tag reused right after its packet's last beat while the old save's write responses are held, whose new tile loads on the lowest free engine within 8 cycles of that beat
 
 The sign-off command runs these on the RTL and on the netlists, measures
 coverage and runs mutants. The project's own checks cover the rest:
