@@ -584,6 +584,26 @@ estimate.
      - 0
      - 3,208
      - First pass of the 8K30 derivative's top
+   * - t30
+     - ``kimberley_hse``
+     - views
+     - +21.4
+     - 0
+     - +5.1
+     - 12
+     - 0
+     - 4,353
+     - Tag ownership and the status word's crossing
+   * - t8k30c
+     - ``kimberley_hse_8k30``
+     - views
+     - +48.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,197
+     - Tag ownership and the status word's crossing
 
 Slack of the same runs at the earlier stages, against the target of -45 ps
 before routing:
@@ -667,6 +687,14 @@ before routing:
      - +78.3
      - +4.0
      - +49.8
+   * - t30
+     - +72.9
+     - +33.3
+     - +14.0
+   * - t8k30c
+     - +68.4
+     - +43.2
+     - +37.7
 
 ``make flow`` ran on four threads. It took 4 min 45 s for e4 and t3 from the
 RTL, 3 min 20 s for e5 from its clock tree and t4 from its synthesis, and
@@ -706,6 +734,12 @@ alone. t27 to t29 have the designed engine clock branch on e22's views. t27's
 tree builder sized every top clock gate to ``ICGx8DC``, t28 allowed it gates up
 to ``ICGx3`` and t29 without the ``DC`` gates, with each facing gate beside its
 registers. e22 with t29 and revision 1 on t29 are the release's layouts.
+
+t30 and t8k30c are t29 and t8k30b laid out again, on eight threads, from the
+RTL in which an engine's ownership of its tag ends at its tile's last beat and
+the ring takes the status word a ring period after its acknowledge, with the
+status word's own bound in the constraints. Revision 1 was made again on t30 by
+the same ECO (Tag ownership and the status word's crossing).
 
 e13 to e16 and t15 to t19 are release 1.1's layouts, on six or eight threads
 (e12, the memory clocks with the engine's margin after routing at 3 ps, gave
@@ -1292,6 +1326,51 @@ from the workload at TT.
      - 48.69
      - 15 min
      - First pass of the 8K30 derivative's top
+   * - e22-r3
+     - ``hse_engine``
+     - PASS (release)
+     - 
+     - +21.8
+     - +5.8
+     - 20.70
+     - 10 min
+     - Spare cells
+   * - t30-s1
+     - ``kimberley_hse``
+     - PASS
+     - 
+     - +25.4
+     - +4.3
+     - 90.12
+     - 21 min
+     - Tag ownership and the status word's crossing
+   * - t30r1-s1
+     - ``kimberley_hse_eco1``
+     - PASS
+     - 
+     - +25.4
+     - +4.3
+     - 90.12
+     - 22 min
+     - Tag ownership and the status word's crossing
+   * - e8k30b-r2
+     - ``hse_engine_8k30``
+     - PASS (release)
+     - 
+     - +20.5
+     - +5.1
+     - 21.78
+     - 7 min
+     - Engine for 8K30, first layouts
+   * - t8k30c-s1
+     - ``kimberley_hse_8k30``
+     - PASS
+     - 
+     - +53.0
+     - +4.3
+     - 48.51
+     - 12 min
+     - Tag ownership and the status word's crossing
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -1419,6 +1498,14 @@ last packet: on e22 the workload ran 59,248 ns for 1,226.3 nJ, where the same
 layout with release 1.3's testbench (power check alone, ``--only power``, on a
 clean checkout of c31c169) ran 58,998 ns for 1,225.9 nJ and read 20.78 mW. The
 energy is the same and the mean power 0.4% lower.
+
+e22-r3, t30-s1, t30r1-s1, e8k30b-r2 and t8k30c-s1 judge the engines again with
+the tops laid out from the RTL with the tag and status-word mends. They ran
+whole, one at a time, in the working checkout with the content of 8b0b5c0
+beside the locked limits, the two engines with the release bars and the three
+tops with ``--record``, since the tops' figures moved (Tag ownership and the
+status word's crossing). t8k30c-s1 shared the machine with a CI run. All five
+passed.
 
 Hand-off runs
 -------------

@@ -1,11 +1,13 @@
 Pictures
 ========
 
-The pictures in ``images/`` are the flow's own, drawn from the DEF of run e22
-(engine) and run t29 (top) by ``flow/scripts/pictures.tcl`` and reduced to 600
-pixels with ``convert -resize 600x600``. The picture of the top's clock branch
-is drawn from t29's final GDS and DEF by ``scripts/layout_picture.py --clock``. Congestion is the global router's
-usage per tile, from blue (free) to red (full).
+The pictures in ``images/`` are the flow's own, drawn from the DEF of runs e22
+and e8k30b (engines) and t30 and t8k30c (tops) by ``flow/scripts/pictures.tcl``
+and reduced to 600 pixels with ``convert -resize 600x600``. The pictures of the
+tops' clock branches are drawn from t30's and t8k30c's final GDS and DEF by
+``scripts/layout_picture.py --clock``, and the README's picture from t30's final
+GDS by the same script. Congestion is the global router's usage per tile, from
+blue (free) to red (full).
 
 .. list-table::
    :header-rows: 1
