@@ -1371,6 +1371,51 @@ from the workload at TT.
      - 48.51
      - 12 min
      - Tag ownership and the status word's crossing
+   * - e22-r4
+     - ``hse_engine``
+     - PASS (release)
+     - 
+     - +21.8
+     - +5.8
+     - 20.70
+     - 9 min
+     - Spare cells
+   * - t30-r1
+     - ``kimberley_hse``
+     - PASS (release)
+     - 
+     - +25.4
+     - +4.3
+     - 90.12
+     - 20 min
+     - Tag ownership and the status word's crossing
+   * - t30r1-r1
+     - ``kimberley_hse_eco1``
+     - PASS (release)
+     - 
+     - +25.4
+     - +4.3
+     - 90.12
+     - 19 min
+     - Tag ownership and the status word's crossing
+   * - e8k30b-r3
+     - ``hse_engine_8k30``
+     - PASS (release)
+     - 
+     - +20.5
+     - +5.1
+     - 21.78
+     - 7 min
+     - Engine for 8K30, first layouts
+   * - t8k30c-r1
+     - ``kimberley_hse_8k30``
+     - PASS (release)
+     - 
+     - +53.0
+     - +4.3
+     - 48.50
+     - 12 min
+     - Tag ownership and the status word's crossing
 
 Every run used eight threads, except t6-s1, which used four, and e11-r1 and
 t14-r1, which used four and six. The runs from e11-s1 on shared the machine
@@ -1506,6 +1551,16 @@ beside the locked limits, the two engines with the release bars and the three
 tops with ``--record``, since the tops' figures moved (Tag ownership and the
 status word's crossing). t8k30c-s1 shared the machine with a CI run. All five
 passed.
+
+e22-r4, t30-r1, t30r1-r1, e8k30b-r3 and t8k30c-r1 are the sign-off steps of
+one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean checkout
+of commit 8ff2bdf beside the locked limits, with eight sign-off jobs, which took
+83 minutes with its flow, ECO round, revision 1, the derivative's two levels and
+both blocks' own checks; their wall times give the longest check of each run.
+All five passed with the release bars (28, 30, 32, 28 and 30 checks), lock and
+record checks included, with the figures of the whole runs above. The final
+DEFs of the five layouts, revision 1's included, equal those of the working
+checkout, and the own checks passed 7 of 7 and 6 of 6.
 
 Hand-off runs
 -------------

@@ -218,6 +218,12 @@ Each run is whole, on eight threads, one at a time, in the checkout of
      - +53.0, +4.3
      - 48.51
 
+One ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` from a clean checkout
+of 8ff2bdf rebuilt every layout with the same final DEFs and signed all five
+levels off with the release bars (e22-r4, t30-r1, t30r1-r1, e8k30b-r3 and
+t8k30c-r1: 28, 30, 32, 28 and 30 checks, record checks against the figures
+above included) in 83 minutes.
+
 Mutants hold at 28 of 30 and 19 of 20 at all three top levels, with the
 survivors that ``tb/README.rst`` lists, and lines and branches at 100%. The
 own checks passed 7 of 7 on the four-engine block and 6 of 6 on the
